@@ -168,7 +168,7 @@ early: $(SLICE)/3_place.def $(TOP)/3_place.def
 
 # netlist simulations: scan shift, memory BIST and unknowns after reset, on the placed levels
 NETSIM := $(BUILD)/netsim
-NETSIM_STAGE ?= 3_place
+NETSIM_STAGE ?= 5_route
 NETSIM_NETLISTS := $(SLICE)/$(NETSIM_STAGE).v $(TOP)/$(NETSIM_STAGE).v
 NETSIM_CELLS := $(NETSIM)/kit_cells.v
 NETSIM_FILES := $(NETSIM_CELLS) models/fakeram_256x64.sv models/fakeram7_256x32.sv $(NETSIM_NETLISTS)

@@ -24,6 +24,9 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
+# the kit's technology LEF has no antenna rules, so this only confirms that nothing is judged
+check_antennas -report_file $::env(FLOW_OUT)/route_antenna.rpt
+
 write_db $::env(FLOW_OUT)/5_route.odb
 write_def $::env(FLOW_OUT)/5_route.def
 

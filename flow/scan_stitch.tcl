@@ -39,6 +39,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend ordered {*}$part
   }
 
+  # the chain ends on its last register with a synchronous reset, so that scan_out is known from
+  # reset on in functional mode
+  set end [lsearch -glob -all [lmap member $ordered {[lindex $member 0] getName}] {*$_SDFF*}]
+  if {$end eq ""} {
+    error "scan chain $chain has no register with a reset to end on"
+  }
+  set end [lindex $end end]
+  set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
+
   set head [find_instance [lindex $scan_heads $chain]]
   set tail [find_instance [lindex $scan_tails $chain]]
   $head setDoNotTouch 0

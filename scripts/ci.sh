@@ -26,10 +26,10 @@ step model python3 model/check_model.py
 step model_bad_input bash -c '! python3 model/check_model.py --selftest-bad'
 step cases_current bash -c 'python3 tests/gen/make_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# configurations, lock, bench and mutants at both levels
+# configurations, lock, bench, coverage and mutants at both levels
 step validate bash -c 'signoff validate signoff/pcd_slice.toml && signoff validate signoff/pcd_top.toml'
-step function_slice signoff run signoff/pcd_slice.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/signoff_slice
-step function_top signoff run signoff/pcd_top.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/signoff_top
+step function_slice signoff run signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_slice
+step function_top signoff run signoff/pcd_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_top
 
 # full-size flow through detailed routing, then its checks
 step flow make route THREADS="$threads"
