@@ -156,10 +156,11 @@ pictures: $(SLICE)/place.png $(TOP)/place.png
 bumps: $(TOP)/2_pdn.odb
 	python3 scripts/bump_map.py $(TOP)/2_pdn.def > signoff/pcd_top.bumps.toml
 
-# own check of the floorplan and scan targets
-check-floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	FLOW_LEVEL=pcd_slice FLOW_OUT=$(SLICE) FLOW_BLOCKS=$(SLICE) $(OPENROAD) scripts/check_floorplan.tcl
-	FLOW_LEVEL=pcd_top FLOW_OUT=$(TOP) FLOW_BLOCKS=$(SLICE) $(OPENROAD) scripts/check_floorplan.tcl
+# own check of the floorplan and scan targets, on the placed layouts or on those of another stage
+CHECK_STAGE ?= 3_place
+check-floorplan: $(SLICE)/$(CHECK_STAGE).def $(TOP)/$(CHECK_STAGE).def
+	FLOW_LEVEL=pcd_slice FLOW_OUT=$(SLICE) FLOW_BLOCKS=$(SLICE) CHECK_DEF=$(SLICE)/$(CHECK_STAGE).def $(OPENROAD) scripts/check_floorplan.tcl
+	FLOW_LEVEL=pcd_top FLOW_OUT=$(TOP) FLOW_BLOCKS=$(SLICE) CHECK_DEF=$(TOP)/$(CHECK_STAGE).def $(OPENROAD) scripts/check_floorplan.tcl
 
 # constraints and taps of both levels on their placed layouts
 early: $(SLICE)/3_place.def $(TOP)/3_place.def

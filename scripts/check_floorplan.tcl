@@ -43,10 +43,11 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set macros {}
 set cells {}
+# fill cells of a routed layout count neither to the area nor to the flavours
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {![string match FILLER* [[$inst getMaster] getName]]} {
     lappend cells $inst
   }
 }
@@ -228,7 +229,8 @@ foreach inst $cells {
     dict set scanned [plain_name $inst] 0
   }
 }
-# the register or tail stub whose scan input a net reaches, through repair buffers and inverters
+# the register or tail stub whose scan input a net reaches, through repair buffers and inverters,
+# which can be clock inverters
 proc next_in_chain {net tail} {
   set nets [list $net]
   set seen {}
@@ -243,7 +245,7 @@ proc next_in_chain {net tail} {
       if {$pin eq "SI" || ($inst eq $tail && $pin eq "A")} {
         return $inst
       }
-      if {$inst ne $tail && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {$inst ne $tail && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
