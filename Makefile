@@ -25,9 +25,9 @@ abstract-slice: $(SLICE)/pcd_slice_ss.lib $(SLICE)/pcd_slice_tt.lib $(SLICE)/pcd
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/3_place.odb
 cts-slice: $(SLICE)/4_cts.odb
-route-slice: $(SLICE)/5_route.odb $(VIEWS)/pcd_slice_ss.lib $(VIEWS)/pcd_slice_tt.lib $(VIEWS)/pcd_slice_ff.lib
+route-slice: $(SLICE)/6_final.odb $(VIEWS)/pcd_slice_ss.lib $(VIEWS)/pcd_slice_tt.lib $(VIEWS)/pcd_slice_ff.lib
 cts-top: $(TOP)/4_cts.odb
-route-top: $(TOP)/5_route.odb
+route-top: $(TOP)/6_final.odb
 route: route-slice route-top
 gds: $(SLICE)/pcd_slice.gds $(TOP)/pcd_top.gds
 
@@ -118,21 +118,42 @@ $(2)/route.stamp: $(2)/5_1_grt.odb FORCE
 
 $(2)/5_route.odb: $(2)/route.stamp
 	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) $$(ROUTE) flow/route.tcl > $(2)/route.log 2>&1
+
+$(2)/eco_shift.stamp: $(2)/5_route.odb FORCE
+	@$$(call stamp,$(2)/5_route.odb flow/eco.tcl flow/$(1)/settings.tcl constraints/$(1)/shift.sdc $(LATE_COMMON) $(3))
+
+$(2)/6_1_shift.odb: $(2)/eco_shift.stamp
+	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) FLOW_MODE=shift FLOW_FROM=5_route FLOW_TO=6_1_shift \
+	  $$(ROUTE) flow/eco.tcl > $(2)/eco_shift.log 2>&1
+
+$(2)/eco_mbist.stamp: $(2)/6_1_shift.odb FORCE
+	@$$(call stamp,$(2)/6_1_shift.odb flow/eco.tcl flow/$(1)/settings.tcl constraints/$(1)/mbist.sdc $(LATE_COMMON) $(3))
+
+$(2)/6_2_mbist.odb: $(2)/eco_mbist.stamp
+	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) FLOW_MODE=mbist FLOW_FROM=6_1_shift FLOW_TO=6_2_mbist \
+	  $$(ROUTE) flow/eco.tcl > $(2)/eco_mbist.log 2>&1
+
+$(2)/eco_func.stamp: $(2)/6_2_mbist.odb FORCE
+	@$$(call stamp,$(2)/6_2_mbist.odb flow/eco.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc $(LATE_COMMON) $(3))
+
+$(2)/6_final.odb: $(2)/eco_func.stamp
+	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) FLOW_MODE=func FLOW_FROM=6_2_mbist FLOW_TO=6_final \
+	  $$(ROUTE) flow/eco.tcl > $(2)/eco_func.log 2>&1
 endef
 
 $(eval $(call layout_late,pcd_slice,$(SLICE),,$(SLICE)))
 $(eval $(call layout_late,pcd_top,$(TOP),$(VIEWS)/pcd_slice.lef $(VIEWS)/pcd_slice_ss.lib $(VIEWS)/pcd_slice_ff.lib,$(VIEWS)))
 
 # views of the routed slice, one corner a session, for the top's tree and routing
-$(VIEWS)/abstract.stamp: $(SLICE)/5_route.odb FORCE
-	@$(call stamp,$(SLICE)/5_route.odb flow/abstract.tcl flow/pcd_slice/settings.tcl constraints/pcd_slice/func.sdc tools/layout_hooks.tcl $(LAYOUT_COMMON))
+$(VIEWS)/abstract.stamp: $(SLICE)/6_final.odb FORCE
+	@$(call stamp,$(SLICE)/6_final.odb flow/abstract.tcl flow/pcd_slice/settings.tcl constraints/pcd_slice/func.sdc tools/layout_hooks.tcl $(LAYOUT_COMMON))
 
 $(VIEWS)/pcd_slice_ss.lib $(VIEWS)/pcd_slice.lef &: $(VIEWS)/abstract.stamp
-	FLOW_LEVEL=pcd_slice FLOW_OUT=$(SLICE) FLOW_BLOCKS=$(SLICE) FLOW_STAGE=5_route FLOW_VIEWS=$(VIEWS) FLOW_CORNER=ss \
+	FLOW_LEVEL=pcd_slice FLOW_OUT=$(SLICE) FLOW_BLOCKS=$(SLICE) FLOW_STAGE=6_final FLOW_VIEWS=$(VIEWS) FLOW_CORNER=ss \
 	  $(ROUTE) flow/abstract.tcl > $(VIEWS)/abstract_ss.log 2>&1
 
 $(VIEWS)/pcd_slice_tt.lib $(VIEWS)/pcd_slice_ff.lib: $(VIEWS)/pcd_slice_%.lib: $(VIEWS)/abstract.stamp
-	FLOW_LEVEL=pcd_slice FLOW_OUT=$(SLICE) FLOW_BLOCKS=$(SLICE) FLOW_STAGE=5_route FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* \
+	FLOW_LEVEL=pcd_slice FLOW_OUT=$(SLICE) FLOW_BLOCKS=$(SLICE) FLOW_STAGE=6_final FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* \
 	  $(ROUTE) flow/abstract.tcl > $(VIEWS)/abstract_$*.log 2>&1
 
 # sign-off of the routed top reads the slice's views at every corner
@@ -140,10 +161,10 @@ route-top: $(VIEWS)/pcd_slice_tt.lib
 
 # layouts of the routed levels, the cells' own layouts over their LEF views; the top takes the slice's
 PYTHON_EXE ?= python3
-$(SLICE)/pcd_slice.gds: $(SLICE)/5_route.def flow/gds.py
+$(SLICE)/pcd_slice.gds: $(SLICE)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ > $(SLICE)/gds.log 2>&1
 
-$(TOP)/pcd_top.gds: $(TOP)/5_route.def $(VIEWS)/pcd_slice.lef $(SLICE)/pcd_slice.gds flow/gds.py
+$(TOP)/pcd_top.gds: $(TOP)/6_final.def $(VIEWS)/pcd_slice.lef $(SLICE)/pcd_slice.gds flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ $(VIEWS)/pcd_slice.lef $(SLICE)/pcd_slice.gds > $(TOP)/gds.log 2>&1
 
 # pictures of the placed levels
@@ -169,7 +190,7 @@ early: $(SLICE)/3_place.def $(TOP)/3_place.def
 
 # netlist simulations: scan shift, memory BIST and unknowns after reset, on the placed levels
 NETSIM := $(BUILD)/netsim
-NETSIM_STAGE ?= 5_route
+NETSIM_STAGE ?= 6_final
 NETSIM_NETLISTS := $(SLICE)/$(NETSIM_STAGE).v $(TOP)/$(NETSIM_STAGE).v
 NETSIM_CELLS := $(NETSIM)/kit_cells.v
 NETSIM_FILES := $(NETSIM_CELLS) models/fakeram_256x64.sv models/fakeram7_256x32.sv $(NETSIM_NETLISTS)
@@ -215,6 +236,8 @@ $(SLICE)/3_place.def: $(SLICE)/3_place.odb
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 $(SLICE)/5_route.def: $(SLICE)/5_route.odb
 $(TOP)/5_route.def: $(TOP)/5_route.odb
+$(SLICE)/6_final.def: $(SLICE)/6_final.odb
+$(TOP)/6_final.def: $(TOP)/6_final.odb
 
 clean:
 	rm -rf $(SLICE) $(TOP)

@@ -3,7 +3,7 @@ set corner $::env(FLOW_CORNER)
 source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/libraries.tcl
 set views $::env(FLOW_VIEWS)
-set routed [expr {$::env(FLOW_STAGE) eq "5_route"}]
+set routed [expr {$::env(FLOW_STAGE) ne "3_place"}]
 read_db $::env(FLOW_OUT)/$::env(FLOW_STAGE).odb
 
 # without driving cells, which would count into every arc of the view

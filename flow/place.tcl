@@ -15,6 +15,12 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_connect
 
+# a buffer at every port; buffer_ports leaves out inputs under case analysis, which get one each
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [get_ports -quiet $case_inputs] {
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_buffer
+}
+
 # placement with the chains
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement

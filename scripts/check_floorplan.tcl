@@ -53,12 +53,17 @@ foreach inst [$block getInsts] {
 }
 
 # utilization: cells and macros over the core
-set area 0.0
-foreach inst [concat $macros $cells] {
-  set master [$inst getMaster]
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+set areas [dict create macros 0.0 cells 0.0]
+foreach kind {macros cells} {
+  foreach inst [set $kind] {
+    set master [$inst getMaster]
+    dict set areas $kind [expr {[dict get $areas $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
 }
+set area [expr {[dict get $areas macros] + [dict get $areas cells]}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+puts [format "INFO %-22s standard cells %.1f um2, macros %.1f um2, core %.1f um2" area \
+  [dict get $areas cells] [dict get $areas macros] $core_area]
 set percent [expr {100.0 * $area / $core_area}]
 if {$level eq "pcd_slice"} {
   judge [expr {abs($percent - $slice_utilization) <= $utilization_tolerance}] utilization \

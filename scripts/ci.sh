@@ -31,10 +31,10 @@ step validate bash -c 'signoff validate signoff/pcd_slice.toml && signoff valida
 step function_slice signoff run signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_slice
 step function_top signoff run signoff/pcd_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_top
 
-# full-size flow through detailed routing, then its checks
+# full-size flow through detailed routing and the repair in each mode, then its checks
 step flow make route THREADS="$threads"
-step slack_slice python3 scripts/check_slack.py pcd_slice build/pcd_slice/route_summary.rpt signoff/pending build/pcd_slice/route_drc.rpt
-step slack_top python3 scripts/check_slack.py pcd_top build/pcd_top/route_summary.rpt signoff/pending build/pcd_top/route_drc.rpt
+step slack_slice python3 scripts/check_slack.py pcd_slice build/pcd_slice/6_final_summary.rpt signoff/pending build/pcd_slice/6_final_drc.rpt
+step slack_top python3 scripts/check_slack.py pcd_top build/pcd_top/6_final_summary.rpt signoff/pending build/pcd_top/6_final_drc.rpt
 step early_slice signoff run signoff/pcd_slice.toml --early build/pcd_slice/3_place.def
 step early_top signoff run signoff/pcd_top.toml --early build/pcd_top/3_place.def
 step floorplan make check-floorplan THREADS="$threads"

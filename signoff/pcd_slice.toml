@@ -3,7 +3,7 @@ design = "designs/pcd_slice.json"
 
 [files]
 synth = "build/pcd_slice/synth.v"
-def = "build/pcd_slice/5_route.def"
+def = "build/pcd_slice/6_final.def"
 gds = "build/pcd_slice/pcd_slice.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/pcd_top.json"
 
 [files]
 synth = "build/pcd_top/synth.v"
-def = "build/pcd_top/5_route.def"
+def = "build/pcd_top/6_final.def"
 gds = "build/pcd_top/pcd_top.gds"
 
 [[mode]]

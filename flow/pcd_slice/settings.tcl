@@ -66,6 +66,9 @@ set macro_grids {
 
 # placement
 set place_density 0.68
+set port_buffer BUFx4_ASAP7_75t_R
+# inputs under case analysis in the functional SDC
+set case_inputs {scan_en}
 
 # scan
 set scan_chains 2

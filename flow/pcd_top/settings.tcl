@@ -50,6 +50,9 @@ set bump_pad 16.0
 
 # placement
 set place_density 0.5
+set port_buffer BUFx4_ASAP7_75t_R
+# inputs under case analysis in the functional SDC
+set case_inputs {scan_en test_mode}
 
 # scan
 set scan_chains 2
