@@ -21,7 +21,7 @@ set stage $::env(FLOW_TO)
 extract_wires $platform/rcx_patterns.rules
 report_stage ${stage}_before
 remove_fillers
-repair_extracted $platform/rcx_patterns.rules $hold_margin $::env(FLOW_OUT)/${stage}_drc.rpt
+repair_closing $platform/rcx_patterns.rules $hold_margin $::env(FLOW_OUT)/${stage}_drc.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose

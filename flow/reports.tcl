@@ -34,8 +34,11 @@ proc report_stage {stage} {
     set pin [get_pins [plain_name $inst]/clk]
     foreach corner $::corners {
       with_output_to_variable text {report_arrival -scene $corner -digits 1 $pin}
-      regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late
-      lappend lines "$corner [get_full_name $pin] latency $late"
+      if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        lappend lines "$corner [get_full_name $pin] latency $late"
+      } else {
+        lappend lines "$corner [get_full_name $pin] no rising arrival"
+      }
     }
   }
   set latency [open $reports/${stage}_blocks.rpt w]
