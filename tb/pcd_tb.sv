@@ -72,7 +72,7 @@ module pcd_tb;
 
   // ports
   logic                          clk = 1'b0;
-  logic                          rst_n = 1'b0;
+  logic                          rst_n = 1'b1;
   logic                          test_mode = 1'b0;
   logic                          s_axis_tvalid = 1'b0;
   logic                          s_axis_tready;
@@ -91,7 +91,7 @@ module pcd_tb;
   logic                          tap_tms = 1'b1;
   logic                          tap_tdi = 1'b0;
   logic                          tap_tdo;
-  logic                          tap_trst_n = 1'b0;
+  logic                          tap_trst_n = 1'b1;
   logic                          scan_en = 1'b0;
   logic [NUM_CHAINS-1:0]         scan_in = '0;
   logic [NUM_CHAINS-1:0]         scan_out;
@@ -242,7 +242,8 @@ module pcd_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
-      reset_edges <= reset_edges + 1;
+      // a reset takes no effect while the chains shift
+      reset_edges <= scan_en ? 0 : reset_edges + 1;
       release_edges <= 0;
     end else begin
       release_edges <= (release_edges < 1000000) ? release_edges + 1 : release_edges;
@@ -897,7 +898,10 @@ module pcd_tb;
   endtask
 
   // resets
+  // Both resets fall just after time zero: the reset synchronizers assert at the falling edge,
+  // and a netlist that starts in any state is then held in reset before its first clock edge.
   task automatic power_on(bit read_idcode);
+    #0.05;
     fork
       begin
         tap_trst_n = 1'b0;
@@ -1154,6 +1158,7 @@ module pcd_tb;
     int half;
     int first;
     bit all_zero;
+    bit inverted;
 
     wir = wir_all(WIR_BYPASS);
     wir[WIR_BITS-1:0] = WIR_SERIAL_SCAN;
@@ -1181,10 +1186,12 @@ module pcd_tb;
       dr_out.push_back(b);
       if (i >= NUM_SLICES && b !== 1'b0)
         all_zero = 1'b0;
-      if (i >= 63 + NUM_SLICES) begin
+      // a chain of scan flops with only an inverted output inverts when its length is odd
+      for (int polarity = 0; polarity < 2 && found < 0 && i >= 63 + NUM_SLICES; polarity++) begin
         found = i - 63;
+        inverted = polarity[0];
         for (int k = 0; k < 64; k++)
-          if (dr_out[i - 63 + k] !== pattern[k])
+          if (dr_out[i - 63 + k] !== (pattern[k] ^ inverted))
             found = -1;
       end
     end
@@ -1198,7 +1205,8 @@ module pcd_tb;
       $display("serial scan: slice 0 sends a constant 0 on wso (open chain stubs), hold not checked");
     end else begin
       length = found - (NUM_SLICES - 1);
-      $display("serial scan: slice 0 path of %0d bits between wsi and wso", length);
+      $display("serial scan: slice 0 path of %0d bits between wsi and wso%s", length,
+               inverted ? ", inverting" : "");
       if (length < 4)
         fail($sformatf("serial scan: path of %0d bits is too short to check its hold", length));
       // load a pattern with a pause in the middle, leave through Update-DR, unload in a new visit
@@ -1233,7 +1241,7 @@ module pcd_tb;
       tap_step(1'b0, 1'b0, b);
       first = found - load_length;
       for (int k = 0; k < part; k++)
-        if (dr_out[first + k] !== pattern[k])
+        if (dr_out[first + k] !== (pattern[k] ^ inverted))
           fail($sformatf("serial scan: bit %0d of the loaded pattern was lost outside Shift-DR", k));
     end
 
