@@ -58,7 +58,14 @@ set chain_stubs [get_cells -quiet {u_chain_head* u_chain_tail*}]
 if {[llength $chain_stubs]} {
   set_dont_touch $chain_stubs
 }
-synthesize -effort medium
+# Inner stages guide the equivalence check and leave the netlist as it is. The checker can't read
+# stages that instance a hardened block, so a level with blocks writes none.
+set stage_options {}
+if {![llength $blocks]} {
+  file delete -force $out_dir/stages
+  set stage_options [list -stages $out_dir/stages]
+}
+synthesize -effort medium {*}$stage_options
 
 report_results > $out_dir/synth.rpt
 report_cell_usage > $out_dir/cells.rpt
