@@ -229,6 +229,9 @@ xcheck: $(NETSIM_FILES) tests/netlist/xcheck_tb.sv
 	  bash scripts/sim_verdict.sh $$? $(NETSIM)/xcheck_$$design.log XCHECK || status=1; \
 	done; exit $$status
 
+# equivalence of each routed level against its RTL
+include tools/equivalence.mk
+
 ci:
 	bash scripts/ci.sh $(THREADS)
 

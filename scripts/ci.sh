@@ -35,6 +35,8 @@ step function_top signoff run signoff/pcd_top.toml --only lock,design,bench,cove
 step flow make route THREADS="$threads"
 step slack_slice python3 scripts/check_slack.py pcd_slice build/pcd_slice/6_final_summary.rpt signoff/pending build/pcd_slice/6_final_drc.rpt
 step slack_top python3 scripts/check_slack.py pcd_top build/pcd_top/6_final_summary.rpt signoff/pending build/pcd_top/6_final_drc.rpt
+step equivalence make equivalence THREADS="$threads"
+step equivalence_bad_input make equivalence-fault THREADS="$threads"
 step early_slice signoff run signoff/pcd_slice.toml --early build/pcd_slice/3_place.def
 step early_top signoff run signoff/pcd_top.toml --early build/pcd_top/3_place.def
 step floorplan make check-floorplan THREADS="$threads"
