@@ -438,11 +438,16 @@ module pcd_code_parser
 
   logic [31:0] simple_word;
 
+  // Every nibble is written through a constant part-select. A part-select
+  // with a variable base on the left is converted to a shift by a negative
+  // amount, which Verilator evaluates wrongly in the mutant check's netlist.
   always_comb begin
     simple_word = 32'd0;
     for (int k = 0; k < 4; k++) begin
-      if (k <= int'(simple_count) && simple_sym[k][9:3] == word_index) begin
-        simple_word[simple_sym[k][2:0]*4 +: 4] = simple_len[k];
+      for (int n = 0; n < 8; n++) begin
+        if (k <= int'(simple_count) && simple_sym[k][9:3] == word_index && simple_sym[k][2:0] == 3'(n)) begin
+          simple_word[n*4 +: 4] = simple_len[k];
+        end
       end
     end
   end

@@ -352,7 +352,12 @@ module pcd_ctxmap_decoder
           mtf_list[j] <= mtf_list[j-1];
         end
       end
-      mtf_out[mtf_step*8 +: 8] <= mtf_value;
+      // constant part-selects, as in the code parser's simple code word
+      for (int n = 0; n < 8; n++) begin
+        if (mtf_step == 3'(n)) begin
+          mtf_out[n*8 +: 8] <= mtf_value;
+        end
+      end
       mtf_cur <= {8'd0, mtf_cur[63:8]};
       mtf_step <= mtf_step + 3'd1;
       if (mtf_step == 3'd0) begin

@@ -770,9 +770,12 @@ module pcd_table_builder
         capture_rank[j] = capture_rank[j] + {2'b00, capture_match[i]};
       end
     end
+    // constant part-selects, as in the code parser's simple code word
     for (int j = 0; j < 8; j++) begin
-      if (capture_match[j]) begin
-        capture_pos[3*capture_rank[j] +: 3] = 3'(j);
+      for (int n = 0; n < 8; n++) begin
+        if (capture_match[j] && capture_rank[j] == 3'(n)) begin
+          capture_pos[3*n +: 3] = 3'(j);
+        end
       end
     end
     capture_ones = 4'(capture_rank[7]) + {3'b000, capture_match[7]};
