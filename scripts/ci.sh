@@ -31,15 +31,18 @@ step validate bash -c 'signoff validate signoff/pcd_slice.toml && signoff valida
 step function_slice signoff run signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_slice
 step function_top signoff run signoff/pcd_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_top
 
-# full-size flow through detailed routing and the repair in each mode, then its checks
-step flow make route THREADS="$threads"
+# full-size flow through detailed routing, the repair in each mode and the GDS, then its checks
+step flow make route gds THREADS="$threads"
+step layout_slice signoff run signoff/pcd_slice.toml --only placement,grid,routing -j "$threads" --out build/ci/layout_slice
+step layout_top signoff run signoff/pcd_top.toml --only placement,grid,routing -j "$threads" --out build/ci/layout_top
 step slack_slice python3 scripts/check_slack.py pcd_slice build/pcd_slice/6_final_summary.rpt signoff/pending build/pcd_slice/6_final_drc.rpt
 step slack_top python3 scripts/check_slack.py pcd_top build/pcd_top/6_final_summary.rpt signoff/pending build/pcd_top/6_final_drc.rpt
 step equivalence make equivalence THREADS="$threads"
 step equivalence_bad_input make equivalence-fault THREADS="$threads"
 step early_slice signoff run signoff/pcd_slice.toml --early build/pcd_slice/3_place.def
 step early_top signoff run signoff/pcd_top.toml --early build/pcd_top/3_place.def
-step floorplan make check-floorplan THREADS="$threads"
+step floorplan make check-floorplan CHECK_STAGE=6_final THREADS="$threads"
+step netlist_sims make scan-sim mbist-sim xcheck THREADS="$threads"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
