@@ -6,6 +6,7 @@ export PLATFORM_DIR
 include tools/tools.mk
 include tools/simulate.mk
 OPENROAD := openroad -exit
+STA = sta -no_init -no_splash -threads $(THREADS) -exit
 
 SLICE := $(BUILD)/pcd_slice
 TOP := $(BUILD)/pcd_top
@@ -16,6 +17,7 @@ VIEWS := $(SLICE)/routed
 .PHONY: bumps all flow synth-slice place-slice abstract-slice synth-top place-top pictures check-floorplan early ci clean FORCE
 .PHONY: cts-slice route-slice cts-top route-top route gds
 .PHONY: netlists scan-sim mbist-sim xcheck
+.PHONY: final-views flat-timing
 all: flow pictures
 
 flow: place-slice place-top
@@ -158,6 +160,37 @@ $(VIEWS)/pcd_slice_tt.lib $(VIEWS)/pcd_slice_ff.lib: $(VIEWS)/pcd_slice_%.lib: $
 
 # sign-off of the routed top reads the slice's views at every corner
 route-top: $(VIEWS)/pcd_slice_tt.lib
+
+# final views of the routed levels: the netlist with the chains as stitched, and one SPEF a corner, each
+# corner in its own session
+define final_views
+$(2)/final.stamp: $(2)/6_final.odb $(3) FORCE
+	@$$(call stamp,$(2)/6_final.odb scripts/write_final.tcl flow/$(1)/settings.tcl tools/layout_hooks.tcl $(LAYOUT_COMMON) $(3))
+
+$(2)/final.v $(2)/final_ss.spef &: $(2)/final.stamp
+	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) FLOW_CORNER=ss $$(ROUTE) scripts/write_final.tcl > $(2)/final_ss.log 2>&1
+
+$(2)/final_ff.spef: $(2)/final.stamp
+	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) FLOW_CORNER=ff $$(ROUTE) scripts/write_final.tcl > $(2)/final_ff.log 2>&1
+endef
+
+$(eval $(call final_views,pcd_slice,$(SLICE),,$(SLICE)))
+$(eval $(call final_views,pcd_top,$(TOP),$(VIEWS)/pcd_slice.lef $(VIEWS)/pcd_slice_ss.lib $(VIEWS)/pcd_slice_ff.lib,$(VIEWS)))
+
+FINAL_VIEWS := $(foreach level,$(SLICE) $(TOP),$(level)/final.v $(level)/final_ss.spef $(level)/final_ff.spef)
+final-views: $(FINAL_VIEWS)
+
+# flat timing of the top with every slice from its netlist, one mode and corner a session
+FLAT := $(BUILD)/flat
+FLAT_RUNS := $(foreach mode,func shift mbist,$(foreach corner,ss ff,$(mode)_$(corner)))
+
+$(FLAT)/%.summary.rpt: $(FINAL_VIEWS) scripts/flat_timing.tcl $(wildcard constraints/pcd_top/*.sdc) flow/pcd_top/settings.tcl flow/libraries.tcl
+	mkdir -p $(FLAT)
+	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_BLOCKS=$(SLICE) FLOW_TOP=$(TOP) \
+	  FLOW_OUT=$(FLAT) FLOW_SLICES=$(NUM_SLICES) $(STA) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1
+
+flat-timing: $(FLAT_RUNS:%=$(FLAT)/%.summary.rpt)
+	python3 scripts/check_flat.py $(FLAT) signoff/pending
 
 # layouts of the routed levels, the cells' own layouts over their LEF views; the top takes the slice's
 PYTHON_EXE ?= python3

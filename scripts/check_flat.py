@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+"""Holds the flat timing reports of every mode and corner to zero negative slack, the hierarchy's
+skew limit and fully constrained ends, except for misses that signoff/pending lists."""
+import argparse
+import re
+import sys
+
+MODES = ("func", "shift", "mbist")
+CORNERS = ("ss", "ff")
+SKEW_LIMIT = 120.0
+NUMBER = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
+
+
+class Unparsed(Exception):
+    pass
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise Unparsed(f"cannot read {path}: {error.strerror}")
+
+
+def summary(path, mode, corner):
+    lines = [line for line in read(path).splitlines() if line.strip()]
+    patterns = [
+        rf"mode {mode} corner {corner}",
+        rf"setup wns {NUMBER} tns {NUMBER}",
+        rf"hold wns {NUMBER} tns {NUMBER}",
+        rf"register setup wns {NUMBER}",
+        rf"register hold wns {NUMBER}",
+    ]
+    if len(lines) != len(patterns):
+        raise Unparsed(f"{path}: {len(lines)} lines, {len(patterns)} expected")
+    values = []
+    for line, pattern in zip(lines, patterns):
+        match = re.fullmatch(pattern, line.strip())
+        if not match:
+            raise Unparsed(f"{path}: unparsed line '{line}'")
+        values.extend(float(group) for group in match.groups())
+    return dict(zip(("setup_wns", "setup_tns", "hold_wns", "hold_tns", "register_setup", "register_hold"), values))
+
+
+def skew(path):
+    lines = [line for line in read(path).splitlines() if line.strip()]
+    clock = None
+    groups = {}
+    spread = None
+    for line in lines:
+        match = re.fullmatch(r"clock (\S+)", line)
+        if match:
+            clock = match.group(1)
+            continue
+        match = re.fullmatch(rf"sinks (\S+) +count +(\d+) min +{NUMBER} max +{NUMBER} spread +{NUMBER} first \S+ last \S+", line)
+        if match:
+            groups[match.group(1)] = (int(match.group(2)), float(match.group(5)))
+            continue
+        match = re.fullmatch(rf"skew all count (\d+) min {NUMBER} max {NUMBER} spread {NUMBER}", line)
+        if match:
+            spread = float(match.group(4))
+            continue
+        raise Unparsed(f"{path}: unparsed line '{line}'")
+    if clock is None or spread is None:
+        raise Unparsed(f"{path}: no clock or no skew line")
+    for group in ("top_register", "slice_register", "slice_sram"):
+        if group not in groups or groups[group][0] == 0:
+            raise Unparsed(f"{path}: no sinks in group {group}")
+    return clock, spread, groups
+
+
+def annotation(path):
+    """the timer counts every driver without parasitics; the flat timing script then counts those that
+    drive a load, because an output that drives nothing has no wire"""
+    text = read(path)
+    counts = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers\.$", text, re.M)
+    if {kind for count, kind in counts} != {"unannotated", "partially unannotated"}:
+        raise Unparsed(f"{path}: no driver counts")
+    match = re.search(r"^drivers without parasitics that drive a load: (\d+)$", text, re.M)
+    if not match:
+        raise Unparsed(f"{path}: no count of loaded drivers")
+    return int(match.group(1))
+
+
+def endpoints(path):
+    """check_setup writes nothing when it finds nothing; each finding is a warning with a count, then
+    its pins one a line."""
+    count = 0
+    for line in read(path).splitlines():
+        if not line.strip():
+            continue
+        match = re.match(r"^Warning: There (?:is|are) (\d+) (.+)\.$", line)
+        if match:
+            count += int(match.group(1))
+            continue
+        if line.startswith(" ") or not line.startswith("Warning"):
+            continue
+        raise Unparsed(f"{path}: unparsed line '{line}'")
+    return count
+
+
+def border(path):
+    slacks = re.findall(rf"^\s*{NUMBER}\s+slack \((?:MET|VIOLATED)\)", read(path), re.M)
+    if not slacks:
+        raise Unparsed(f"{path}: no path across the slice border")
+    return min(float(slack) for slack in slacks)
+
+
+def unmatched(path):
+    """a constraint that matches nothing only warns, so the session's log is read for it"""
+    return [line for line in read(path).splitlines() if re.search(r"\bnot found\b", line)]
+
+
+def main(argv):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports")
+    parser.add_argument("pending")
+    args = parser.parse_args(argv[1:])
+    keys = pending_keys(args.pending)
+    failures = []
+    waived = []
+
+    def judge(key, miss):
+        (waived if key in keys else failures).append(f"{miss} [{key}]")
+
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            prefix = f"{args.reports}/{mode}_{corner}"
+            try:
+                slack = summary(f"{prefix}.summary.rpt", mode, corner)
+                clock, spread, groups = skew(f"{prefix}.skew.rpt")
+                unannotated = annotation(f"{prefix}.parasitics.rpt")
+                loose = endpoints(f"{prefix}.endpoints.rpt")
+                border_setup = border(f"{prefix}.border_setup.rpt")
+                border_hold = border(f"{prefix}.border_hold.rpt")
+                unmatched_lines = unmatched(f"{prefix}.log")
+            except Unparsed as error:
+                failures.append(f"{mode} {corner}: {error}")
+                rows.append((mode, corner) + ("-",) * 8 + ("no result",))
+                continue
+
+            if unannotated:
+                failures.append(f"{mode} {corner}: {unannotated} drivers without parasitics")
+            if unmatched_lines:
+                failures.append(f"{mode} {corner}: constraint matches nothing: {unmatched_lines[0].strip()}")
+            if slack["setup_wns"] < 0:
+                judge("flat_setup", f"{mode} {corner}: setup slack {slack['setup_wns']:.2f} ps")
+            if slack["hold_wns"] < 0:
+                judge("flat_hold", f"{mode} {corner}: hold slack {slack['hold_wns']:.2f} ps")
+            if loose:
+                judge("flat_endpoints", f"{mode} {corner}: {loose} unclocked or unconstrained ends")
+            # the limit is on the core clock, which the shift mode replaces by the test clock
+            if clock == "clk":
+                skew_text = f"{spread:.1f}"
+                if spread > SKEW_LIMIT:
+                    judge("hierarchy_skew", f"{mode} {corner}: skew {spread:.1f} ps over {SKEW_LIMIT:.0f} ps")
+            else:
+                skew_text = f"({spread:.1f} {clock})"
+            rows.append((mode, corner, f"{slack['setup_wns']:.2f}", f"{slack['setup_tns']:.2f}",
+                         f"{slack['hold_wns']:.2f}", f"{slack['register_setup']:.2f}",
+                         f"{slack['register_hold']:.2f}", f"{border_setup:.2f}", f"{border_hold:.2f}",
+                         skew_text, str(loose)))
+
+    header = ("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "reg setup", "reg hold",
+              "border setup", "border hold", "skew", "loose ends")
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    for row in [header] + rows:
+        print("  ".join(str(cell).rjust(width) for cell, width in zip(row, widths)))
+    print("times in ps; skew is the clock arrival spread over every register and SRAM of the core clock, "
+          f"limit {SKEW_LIMIT:.0f} ps; in shift the test clock's spread is shown and not judged")
+    for miss in waived:
+        print(f"PENDING {miss}")
+    for miss in failures:
+        print(f"FAIL {miss}")
+    if failures:
+        return 1
+    print("PASS flat timing")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
