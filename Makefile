@@ -17,7 +17,7 @@ VIEWS := $(SLICE)/routed
 .PHONY: bumps all flow synth-slice place-slice abstract-slice synth-top place-top pictures check-floorplan early ci clean FORCE
 .PHONY: cts-slice route-slice cts-top route-top route gds
 .PHONY: netlists scan-sim mbist-sim xcheck
-.PHONY: final-views flat-timing
+.PHONY: final-views flat-timing signoff
 all: flow pictures
 
 flow: place-slice place-top
@@ -200,11 +200,14 @@ $(SLICE)/pcd_slice.gds: $(SLICE)/6_final.def flow/gds.py
 $(TOP)/pcd_top.gds: $(TOP)/6_final.def $(VIEWS)/pcd_slice.lef $(SLICE)/pcd_slice.gds flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ $(VIEWS)/pcd_slice.lef $(SLICE)/pcd_slice.gds > $(TOP)/gds.log 2>&1
 
-# pictures of the placed levels
-pictures: $(SLICE)/place.png $(TOP)/place.png
+# pictures of the placed and the final levels
+pictures: $(SLICE)/place.png $(TOP)/place.png $(SLICE)/final.png $(TOP)/final.png
 
 %/place.png: %/3_place.def flow/picture.tcl
 	PICTURE_DEF=$*/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 FLOW_BLOCKS=$(SLICE) $(PICTURE) flow/picture.tcl > $*/picture.log 2>&1
+
+%/final.png: %/6_final.def flow/picture.tcl
+	PICTURE_DEF=$*/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 FLOW_BLOCKS=$(SLICE) $(PICTURE) flow/picture.tcl > $*/picture_final.log 2>&1
 
 # sign-off's feed points from the bump map over the placed grid; the result is committed
 bumps: $(TOP)/2_pdn.odb
@@ -264,6 +267,18 @@ xcheck: $(NETSIM_FILES) tests/netlist/xcheck_tb.sv
 
 # equivalence of each routed level against its RTL
 include tools/equivalence.mk
+
+# whole sign-off, outside CI: both levels to GDS, the command on the slice and then on the top, one
+# run at a time, then the project's own checks of the final layouts; SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: route gds
+	status=0; \
+	signoff run signoff/pcd_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pcd_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	python3 scripts/ir_sum.py build/signoff/pcd_slice/report.json build/signoff/pcd_top/report.json signoff/pending || status=1; \
+	$(MAKE) -k flat-timing scan-sim mbist-sim xcheck equivalence check-floorplan CHECK_STAGE=6_final || status=1; \
+	exit $$status
 
 ci:
 	bash scripts/ci.sh $(THREADS)
