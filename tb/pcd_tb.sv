@@ -478,6 +478,9 @@ module pcd_tb;
 
   // reset and output checks
   function automatic void watch_reset();
+    // while the chains shift, and until a reset after it has taken, the outputs carry no meaning
+    if (scan_en)
+      armed = 1'b0;
     quiet_now = (!rst_n && reset_edges >= RESET_TAKES) || (rst_n && release_edges < RESET_QUIET);
     if (!rst_n && reset_edges == RESET_TAKES) begin
       armed = 1'b1;
