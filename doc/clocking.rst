@@ -77,9 +77,33 @@ Measured on the routed levels (route-1), without derates, latency from the clock
      - 458.1 to 511.4 (53.2)
      - 307.4 to 345.5 (38.1)
 
-The last row spans the whole core clock domain as the top sees it, so it also stands for the skew
-across the hierarchy. It rests on the slice's view, and flat timing of the two routed levels has not
-been run yet.
+The last row spans the whole core clock domain as the top sees it from the slice's view. Flat timing
+of the final layouts of route-2, with every slice from its netlist and parasitics, gives the skew
+across the hierarchy directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock sinks on ``clk`` (route-2, flat)
+     - SS (ps)
+     - FF (ps)
+   * - top registers (2,800)
+     - 456.3 to 467.4 (11.1)
+     - 306.7 to 313.5 (6.8)
+   * - slice registers (68,958)
+     - 462.1 to 490.8 (28.7)
+     - 306.7 to 332.6 (25.9)
+   * - SRAM clock pins (150)
+     - 464.3 to 494.0 (29.7)
+     - 310.4 to 333.8 (23.4)
+   * - all together
+     - 456.3 to 494.0 (37.7)
+     - 306.7 to 333.8 (27.1)
+
+In shift the test clock reaches each slice's ``clk`` pin through the scan clock gate and the test
+clock mux, and so earlier than its ``wrck`` pin. Flat timing shows hold misses of up to 29.5 ps at
+FF on the paths from slice core registers into the wrapper serial port, which the slice's own shift
+timing, with both pins on one edge, cannot show. They stand as pending.
 
 The test clock tree at the top is not small: it shares the scan clock gate and the mux with the core
 tree, and the builder balances the TAP registers with the slices' ``wrck`` trees, which puts them

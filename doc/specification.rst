@@ -5,7 +5,7 @@ Footing-PCD is the prefix-code and context-map decoder of one web-offload
 decompression engine. It takes compressed Brotli streams (RFC 7932) and
 configuration packets from the host on one 256-bit AXI4-Stream, decodes the
 prefix codes, context maps and commands, and sends literal, copy and status
-records on eight 48-bit symbol lanes to an LZ77 copy engine. The copy engine
+records on one 48-bit symbol lane a slice (six in all) to an LZ77 copy engine. The copy engine
 returns the last two output bytes of each stream after each copy, which the
 decoder needs to form literal context IDs. The chip holds two such engines.
 
@@ -561,3 +561,13 @@ Targets
    * - IR drop
      - 3% per rail at 1.25 times virus power
      - sign-off, own sum of the levels
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f2e9bda. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the commit that makes
+it states that reason. The routed slice at freeze holds 9,563 um2 of standard
+cells (9,787 um2 with the tap cells) and 16,503 um2 of SRAMs in a core of
+41,155 um2 (run signoff-2), which sets the outline at 63% utilization.
+

@@ -366,11 +366,20 @@ same check, against the limit of 40 s. The symbols counted in a slice's window c
 exceed its cycles by one at the window edges, so a slice can show 1.001. The figure is
 the lowest slice's rate.
 
+The sign-off command also runs the bench on the synthesized and the final netlists,
+from random starts and from all ones. Three rules of the bench serve those runs. Both
+resets fall just after time zero, so that a reset synchronizer, which asserts at the
+falling edge, holds the design in reset before its first clock edge whatever state it
+starts in. The serial scan path of a slice is found in either polarity, because a chain
+of scan flops with only an inverted output inverts when its length is odd (11,491 flops
+a slice). While ``scan_en`` is high, and until a reset after it has taken, outputs are
+not judged, because the chains then hold shifted data.
+
 Netlist simulations
 -------------------
 
 Three testbenches in ``tests/netlist/`` run on the netlists of both levels, which are
-written from the placed databases (``build/LEVEL/3_place.v``, or the stage that
+written from the final databases (``build/LEVEL/6_final.v``, or the stage that
 ``NETSIM_STAGE`` names). The top's netlist holds six instances of the slice's netlist,
 and the macros run on the project's SRAM models. Cells come from the kit's Verilog
 models without their specify blocks. The kit has models of the RVT cells only, so the
@@ -465,8 +474,8 @@ Shift-DR and Shift-IR. The RTL run takes the files that ``designs/pcd_top.json``
 Results
 ~~~~~~~
 
-The figures come from the placed databases of ``make flow`` at commit 0ce5d95, whose
-chains are those of run place-1. The wall times are those of the make targets, with the
+The figures come from the final databases (``6_final``) of run route-2, built at
+f2e9bda. The wall time is that of the three make targets together, with the
 netlists already written.
 
 .. list-table::
@@ -475,25 +484,20 @@ netlists already written.
    * - check
      - result
      - figures
-     - wall time (s)
    * - ``scan-sim``
      - pass
      - port chains of 5,745 and 5,746 flops (every slice) and 1,399 and 1,399
-       (top), 68,946 flops from ``tap_tdi`` to ``tap_tdo``, 74,951 ``tck`` cycles
-     - 14.5
+       (top), 68,946 flops from ``tap_tdi`` to ``tap_tdo`` over five Shift-DR visits
    * - ``mbist-sim``
      - pass
      - four runs, 12,230 ``clk`` cycles each from the run's update to the last
        status capture
-     - 21.0
-   * - ``xcheck``, RTL
+   * - ``xcheck``, RTL and netlists
      - pass
      - 603 cycles
-     - 2.6 for both
-   * - ``xcheck``, netlists
-     - fail
-     - ``scan_out[12]`` and ``scan_out[13]`` unknown in all 603 samples
-     -
+   * - all three
+     - 
+     - 142 s
 
 Each check was seen to fail on a bad input. A copy of the slice netlist in which one
 flop of chain 1 is bypassed failed on chain 1 of every slice, whose output matched a
@@ -501,20 +505,13 @@ delay of 5,745, and on the TAP path, which matched 68,940. A wrong length given 
 chain failed on that chain. The table-bank fault of ``+fault=1`` with ``+fault_hidden``,
 which leaves the fault out of the expected bits, failed on slice 4 (fail bits
 0x0002000). A copy of the RTL without the reset of the lane FIFO's
-``sym_valid`` register failed on ``sym_valid[0]`` to ``sym_valid[5]``.
+``sym_valid`` register failed on ``sym_valid[0]`` to ``sym_valid[5]``. The unknown-output
+check also failed on the placed netlists of 0ce5d95, where each top chain ended on a
+lane FIFO storage flop without a reset, so ``scan_out[12]`` and ``scan_out[13]`` stayed
+unknown. The stitcher now ends every chain on its last register with a synchronous reset.
 
-The top's ``scan_out[12]`` and ``scan_out[13]`` are unknown after reset because each
-top chain ends on a storage flop of a lane FIFO (``g_lane[3].u_lane_fifo.store[252]``
-and ``g_lane[5].u_lane_fifo.store[65]``), which has no reset. The slices' chains happen
-to end on flops with a reset, and the stitch order follows placement, so a new
-placement can move an unreset flop to a slice chain's end. In the RTL the chain tails
-drive a constant low, so the RTL and the netlists differ at these ports outside shift.
-This miss stands until a chain ends on a flop with a reset or the scan outputs are
-held outside shift.
-
-Not covered here: scan capture, chain timing (the runs have no delays), a core or TAP
-reset during a BIST run, and the netlists after the clock tree and routing, which run
-with the same targets once their databases exist.
+Not covered here: scan capture, chain timing (the runs have no delays) and a core or TAP
+reset during a BIST run.
 
 Checks and known limits
 -----------------------

@@ -82,10 +82,38 @@ the router's markers after detailed routing.
      - 0
      - 255,017 (80%)
 
+   * - route-2
+     - f2e9bda
+     - slice
+     - repair in each mode
+     - +4.1
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 26,289 (64%)
+   * - route-2
+     - f2e9bda
+     - top
+     - repair in each mode
+     - +0.6
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 255,040 (80%)
+
 The route-1 rows are from ``make ci`` on a clean clone of 0ae3908, which gave
 the same figures as the run that the record describes.
 
+The route-2 rows are the flow's own timing of ``6_final`` in the functional
+mode, after the repair sessions in shift, mbist and func, from the run that the
+whole sign-off runs of signoff-2 read. The whole
+sign-off runs of the two passes, with every check, are recorded in
+``signoff-1.rst`` and ``signoff-2.rst``, and their figures in ``signoff.csv``.
+
 Records: ``synth-trial.rst`` (the first synthesis and the slice count),
 ``place-1.rst`` (both levels placed), ``route-1.rst`` (clock trees and
-routing at both levels) and ``mutants-1.rst`` (why the mutant check cannot
-start yet).
+routing at both levels), ``mutants-1.rst`` (why the mutant check could not
+start), ``signoff-1.rst`` (the first whole sign-off runs) and ``signoff-2.rst``
+(the whole runs at RTL freeze).
