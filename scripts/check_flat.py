@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from pending import pending_keys
+
 MODES = ("func", "shift", "mbist")
 CORNERS = ("ss", "ff")
 SKEW_LIMIT = 120.0
@@ -13,16 +15,6 @@ NUMBER = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
 
 class Unparsed(Exception):
     pass
-
-
-def pending_keys(path):
-    keys = set()
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
 
 
 def read(path):

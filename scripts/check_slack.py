@@ -3,15 +3,7 @@
 import re
 import sys
 
-
-def pending_keys(path):
-    keys = set()
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
+from pending import pending_keys
 
 
 def main(argv):

@@ -8,15 +8,12 @@ import json
 import re
 import sys
 
+from pending import pending_keys
+
 POWER_FACTOR = 1.25
 LIMIT_PCT = 3.0
 ITEM = re.compile(r"^drop/(\S+)$")
 TEXT = re.compile(r"^(\d+(?:\.\d+)?) %")
-
-
-def pending_keys(path):
-    with open(path) as handle:
-        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
 
 def rail_drops(path):
