@@ -135,6 +135,7 @@ module pcd_tb;
   int          return_min = 0;
   int          return_max = 0;
   int          host_idle_pct = 0;
+  bit          pace_enable = 1'b0;
   bit          host_random = 1'b0;
   int unsigned random_state = 1;
   bit          clock_enable = 1'b1;
@@ -187,6 +188,7 @@ module pcd_tb;
   int      stray_queue [$];
   longint  stray_due [$];
   int      strays_sent = 0;
+  longint  pace_next [NUM_STREAMS];
 
   // copy engine
   return_t return_queue [LANE_SPACE][$];
@@ -312,7 +314,8 @@ module pcd_tb;
       "virus":        begin ready_mode = READY_ALWAYS; return_min = 0;  return_max = 2;   end
       "literal_loop": begin ready_mode = READY_ALWAYS; return_min = 40; return_max = 40;  end
       "real":         begin ready_mode = READY_RANDOM; return_min = 0;  return_max = 8;   end
-      "directed":     begin ready_mode = READY_ALWAYS; return_min = 0;  return_max = 4;   end
+      "directed":     begin ready_mode = READY_ALWAYS; return_min = 0;  return_max = 4;
+                            pace_enable = 1'b1; end
       "overflow":     begin ready_mode = READY_RANDOM; return_min = 0;  return_max = 8;   end
       "stalls":       begin ready_mode = READY_STALLS; return_min = 0;  return_max = 24;
                             host_idle_pct = 20; end
@@ -518,12 +521,19 @@ module pcd_tb;
     start = host_random ? random_range(0, NUM_STREAMS - 1) : round_robin;
     for (int i = 0; i < NUM_STREAMS; i++) begin
       s = (start + i) % NUM_STREAMS;
-      if (credits[s] > 0 && beat_queue[s].size() > 0) begin
+      if (credits[s] > 0 && beat_queue[s].size() > 0 && cycle >= pace_next[s]) begin
         round_robin = (s + 1) % NUM_STREAMS;
         return s;
       end
     end
     return -1;
+  endfunction
+
+  // One stream of each slice (slot 1 of even slices, slot 0 of odd ones) gets a
+  // beat only once its buffer is empty, and then after a random wait, so that the
+  // header parser runs out of bits at scattered points of its codes.
+  function automatic bit paced(int s);
+    return pace_enable && (s % 2 != (s / 2) % 2);
   endfunction
 
   function automatic void credit_returned(int s);
@@ -537,6 +547,8 @@ module pcd_tb;
       fail($sformatf("credit for stream %0d after its slice sent TEST (cycle %0d)", s, cycle));
     credits[s]++;
     last_credit[s] = cycle;
+    if (paced(s) && credits[s] == CREDITS)
+      pace_next[s] = cycle + random_range(100, 700);
     progress_cycle = cycle;
     if (credits[s] > CREDITS)
       fail($sformatf("stream %0d holds %0d credits at cycle %0d", s, credits[s], cycle));
@@ -559,6 +571,8 @@ module pcd_tb;
       progress_cycle = cycle;
       if (!offer_stray)
         pass_sent++;
+      if (!offer_stray && !offer_uncredited && paced(offer_stream))
+        pace_next[offer_stream] = longint'(64'h7fff_ffff_ffff_ffff);
       if (offer_uncredited)
         lane_release[offer_stream / 2] = cycle + 8;
       if (!offer_uncredited && !offer_stray && drop_beat.exists(offer_beat)) begin
@@ -1258,6 +1272,70 @@ module pcd_tb;
     repeat (RESET_QUIET + 2) @(posedge clk);
   endtask
 
+  // core clock in test mode
+  // With test_mode high the core runs on tck, so the port opens on the eighth
+  // tck edge after rst_n. Under serial scan the gate passes only the Capture-DR
+  // and Shift-DR edges, and with the TAP in Test-Logic-Reset it passes every edge.
+  task automatic test_clock_check();
+    logic [WIR_BITS*NUM_SLICES-1:0] wir;
+    bit b;
+
+    wir = wir_all(WIR_BYPASS);
+    wir[WIR_BITS-1:0] = WIR_SERIAL_SCAN;
+    wir_load(wir);
+    judge_outputs = 1'b0;
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    clock_enable = 1'b0;
+    tap_select(IR_WSP_WDR);
+
+    // serial scan in Run-Test/Idle holds the core
+    @(negedge tap_tck);
+    rst_n = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      tap_step(1'b0, 1'b0, b);
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("test mode: s_axis_tready %b in Run-Test/Idle under serial scan", s_axis_tready));
+    end
+
+    // the capture edge and every shift edge reach the core
+    tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    for (int edges = 1; edges <= 12; edges++) begin
+      tap_step(edges == 12, 1'b0, b);
+      if (s_axis_tready !== (edges >= 8))
+        fail($sformatf("test mode: s_axis_tready %b after %0d core edges in Capture-DR and Shift-DR",
+                       s_axis_tready, edges));
+    end
+    tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+
+    // the tap in Test-Logic-Reset opens the gate
+    tap_trst();
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge tap_tck);
+    rst_n = 1'b1;
+    for (int edges = 1; edges <= 12; edges++) begin
+      @(negedge tap_tck);
+      if (s_axis_tready !== (edges >= 8))
+        fail($sformatf("test mode: s_axis_tready %b after %0d tck edges in Test-Logic-Reset",
+                       s_axis_tready, edges));
+    end
+    tap_idle(1);
+
+    rst_n = 1'b0;
+    clock_enable = 1'b1;
+    repeat (4) @(posedge clk);
+    test_mode = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    judge_outputs = 1'b1;
+    rst_n = 1'b1;
+    repeat (RESET_QUIET + 2) @(posedge clk);
+  endtask
+
   // runs
   task automatic run_traffic();
     host_enable = 1'b1;
@@ -1504,6 +1582,7 @@ module pcd_tb;
 
     // serial scan
     scan_check();
+    test_clock_check();
     wir_load(wir_all(WIR_BYPASS));
   endtask
 
@@ -1678,6 +1757,7 @@ module pcd_tb;
       copies_out[s] = 0;
       stop_phase[s] = 0;
       stream_ends[s] = 0;
+      pace_next[s] = 0;
     end
     for (int l = 0; l < NUM_SLICES; l++) begin
       lane_hold[l] = 1'b0;

@@ -742,6 +742,81 @@ def mixtures(case, stream, seed):
     case.stream(stream, writer.data())
 
 
+def slice_features(case, stream, seed):
+    rng = random.Random(seed)
+    writer = StreamWriter(18)
+    for number in range(2):
+        types = (3, 2, 3)
+        commands = greedy_commands(text(rng, 200), writer.history.out)
+        literal_count = sum(len(c.literals) for c in commands)
+        # block-count codes 6, 7 and 5 bits deep, whose root index is as wide
+        count_specs = [CodeSpec(random_lengths(rng, list(range(26)), 26, limit))
+                       for limit in (6, 7, 5)]
+        # literal codes 9 to 12 bits deep, above the 8-bit root index
+        literal_specs = [CodeSpec(random_lengths(rng, list(range(256)), 256, limit))
+                         for limit in (9, 10, 11, 12)]
+        writer.compressed(MetaBlock(
+            commands, types=types,
+            literal_types=[0] + [rng.randrange(types[0]) for _ in range(literal_count - 1)],
+            command_types=[0] + [rng.randrange(types[1]) for _ in range(len(commands) - 1)],
+            distance_types=[0] + [rng.randrange(types[2]) for _ in range(len(commands))],
+            modes=[rng.randrange(4) for _ in range(types[0])], literal_trees=4,
+            literal_map=[rng.randrange(4) for _ in range(64 * types[0])],
+            literal_specs=literal_specs, count_specs=count_specs,
+            distance_trees=3, distance_map=[rng.randrange(3) for _ in range(4 * types[2])],
+            imtf=(True, True)))
+
+    # 256 four-symbol simple literal trees, each named once by the map, so that
+    # every context is decoded from a header made mostly of simple-code symbols
+    history = Lz77(writer.history.out)
+    literals = bytearray()
+    specs = []
+    for block_type in range(4):
+        for _ in range(64):
+            last, _ = history.last_two()
+            byte = block_type << 6 | ((last & 0x3F) + 1) & 0x3F
+            literals.append(byte)
+            history.literal(byte)
+        for context in range(64):
+            lengths = [0] * 256
+            for high in range(4):
+                lengths[high << 6 | (context + 1) & 0x3F] = 2
+            specs.append(CodeSpec(lengths))
+    writer.compressed(MetaBlock(
+        [Command(bytes(literals), 0)], types=(4, 1, 1),
+        literal_types=[i // 64 for i in range(256)], modes=[0] * 4, literal_trees=256,
+        literal_map=list(range(256)), literal_specs=specs, imtf=(True, False)))
+
+    # 256 two-symbol simple literal trees over eight block types. The map names
+    # the trees in ascending order for block types 0 to 3 and in descending order
+    # for 4 to 7, so inverse move-to-front takes every list position and then
+    # reads each one again after its shifts. Every context of every block type
+    # is decoded, and each tree codes the two bytes of the contexts it serves.
+    def byte_at(position, last):
+        return (position // 64 % 4) << 6 | ((last & 0x3F) + 1) & 0x3F
+
+    history = Lz77(writer.history.out)
+    literals = bytearray()
+    for block_type in range(8):
+        for _ in range(64):
+            last, _ = history.last_two()
+            byte = byte_at(64 * block_type, last)
+            literals.append(byte)
+            history.literal(byte)
+    specs = []
+    for tree in range(256):
+        lengths = [0] * 256
+        for position in (tree, 511 - tree):
+            lengths[byte_at(position, position % 64)] = 1
+        specs.append(CodeSpec(lengths))
+    writer.compressed(MetaBlock(
+        [Command(bytes(literals), 0)], types=(8, 1, 1),
+        literal_types=[i // 64 for i in range(512)], modes=[0] * 8, literal_trees=256,
+        literal_map=list(range(256)) + list(range(255, -1, -1)), literal_specs=specs,
+        imtf=(True, False), last=True))
+    case.stream(stream, writer.data())
+
+
 def directed():
     case = Case("directed")
     simple_codes(case, 0)
@@ -757,6 +832,9 @@ def directed():
     ring_codes(case, 10)
     for number in range(11, 16):
         mixtures(case, number % STREAMS, 520 + number)
+    # the same features on every slice, since each slice decodes its own headers
+    for slice_index in range(SLICES):
+        slice_features(case, 2 * slice_index + (slice_index + 1) % 2, 540 + slice_index)
     return case.write()
 
 
@@ -1058,6 +1136,21 @@ def overflow():
     # other streams decode meanwhile
     for stream in range(10, STREAMS):
         case.stream(stream, ordinary(random.Random(610 + stream), 450, blocks=3))
+
+    # early tlast inside an uncompressed meta-block, on every slice
+    rng = random.Random(640)
+    for slice_index in range(SLICES):
+        stream = 2 * slice_index + slice_index % 2
+        writer = StreamWriter(16)
+        writer.compressed(MetaBlock(greedy_commands(text(rng, 60))))
+        header_start = writer.writer.position
+        writer.uncompressed(bytes(rng.randrange(256) for _ in range(300)))
+        writer.compressed(MetaBlock(greedy_commands(text(rng, 60), writer.history.out),
+                                    last=True))
+        data = writer.data()
+        cut = header_start // 8 + 100 + 37 * slice_index % 200
+        case.stream(stream, data[:cut], RSN_TRUNCATED)
+        case.stream(stream, ordinary(rng, 100))
     return case.write()
 
 
