@@ -248,9 +248,15 @@ opened with its own OPEN packet. The sizes below are those of the committed file
        NPOSTFIX and NDIRECT pairs with every ring code and direct code. 8: WBITS 10,
        16, 17 and 24 with distances up to the window. 9: copy lengths of 70,000 and
        2,097,151 and a 200-literal insert. 10: every ring code in turn. 11: a random
-       mixture. Four more random mixtures follow on streams 0 to 3.
-     - 401
-     - 5,756
+       mixture. Four more random mixtures follow on streams 0 to 3. Streams 1, 2, 5,
+       6, 9 and 10 then each carry a features stream: block-count codes 5 to 7 bits
+       deep, literal codes 9 to 12 bits deep, 256 four-symbol simple trees over an
+       identity map with inverse move-to-front, and 256 two-symbol trees over eight
+       block types, mapped ascending and then descending. The testbench gives these
+       six streams their next beat only once their buffer is empty, after a random
+       100 to 700 cycles, so that the header parser runs out of bits inside its codes.
+     - 1,154
+     - 12,192
    * - ``overflow``
      - Stream 0: explicit-distance copies, then a meta-block of 8,196 table entries
        (TABLES, with the ring changed from its initial value), the rest of its data,
@@ -271,9 +277,11 @@ opened with its own OPEN packet. The sizes below are those of the committed file
        CONFIG_ERROR, and the rest is discarded). 10 and 11: ordinary streams. Every
        stopped stream is reopened with a short ordinary one. Four beats with tids 12
        to 15 (an OPEN, a data beat, a bad packet and a data beat with tlast) stand at a
-       fifth, two fifths, three fifths and four fifths of the host stream.
-     - 326
-     - 2,678
+       fifth, two fifths, three fifths and four fifths of the host stream. Streams 0,
+       3, 4, 7, 8 and 11 then each end with an early tlast inside an uncompressed
+       meta-block (TRUNCATED).
+     - 411
+     - 4,729
    * - ``stalls``
      - Ordinary streams on every stream, then on stream 5 a 900-literal stream of
        short codes named in ``drop.hex``. The testbench adds ``sym_ready`` stalls and
@@ -286,7 +294,10 @@ opened with its own OPEN packet. The sizes below are those of the committed file
      - 44
      - 679
    * - ``tap``
-     - Short ordinary streams, one a stream.
+     - Short ordinary streams, one a stream. The testbench also checks the core clock
+       in test mode: with ``test_mode`` high, ``s_axis_tready`` stays low in
+       Run-Test/Idle under serial scan and rises on exactly the eighth gated edge over
+       Capture-DR and Shift-DR, and on the eighth ``tck`` edge in Test-Logic-Reset.
      - 42
      - 671
    * - ``returns``
@@ -321,12 +332,12 @@ design,bench``) on the RTL with ``NUM_SLICES = 6``:
      - figures
    * - ``test=workload``
      - pass
-     - 0.3
+     - 0.2
      - ``slice_symbols_per_cycle`` 1.000 (windows of 1,157 to 1,251 cycles on all six
        slices), ``literal_cycles`` 6.00
    * - ``test=virus``
      - pass
-     - 1.2
+     - 1.0
      -
    * - ``test=literal_loop``
      - pass
@@ -334,35 +345,35 @@ design,bench``) on the RTL with ``NUM_SLICES = 6``:
      - ``literal_loop_cycles`` 12 (240 copies measured, none over 15)
    * - ``test=real,seed=2``
      - pass
-     - 0.2
+     - 0.3
      -
    * - ``test=directed``
      - pass
-     - 7.7
+     - 14.5
      -
    * - ``test=overflow,seed=4``
      - pass
-     - 1.5
+     - 1.6
      -
    * - ``test=stalls,seed=3``
      - pass
-     - 0.6
+     - 1.0
      -
    * - ``test=resets,seed=5,...``
      - pass
-     - 1.5
+     - 1.0
      -
    * - ``test=tap``
      - pass
-     - 2.2
+     - 2.3
      -
    * - ``test=returns``
      - pass
      - 0.4
      -
 
-The ten runs take 15.8 s of simulation together, and 19.2 s in an earlier run of the
-same check, against the limit of 40 s. The symbols counted in a slice's window can
+The ten runs take 22.5 s of simulation together (at 9fe8fc4, beside other runs on the
+machine), against the limit of 40 s. The symbols counted in a slice's window can
 exceed its cycles by one at the window edges, so a slice can show 1.001. The figure is
 the lowest slice's rate.
 

@@ -115,5 +115,6 @@ sign-off runs of the two passes, with every check, are recorded in
 Records: ``synth-trial.rst`` (the first synthesis and the slice count),
 ``place-1.rst`` (both levels placed), ``route-1.rst`` (clock trees and
 routing at both levels), ``mutants-1.rst`` (why the mutant check could not
-start), ``signoff-1.rst`` (the first whole sign-off runs) and ``signoff-2.rst``
+start), ``mutants-2.rst`` (its cause and the tests for the survivors),
+``signoff-1.rst`` (the first whole sign-off runs) and ``signoff-2.rst``
 (the whole runs at RTL freeze).
