@@ -105,8 +105,9 @@ check on the RTL passes. The whole run was not repeated.
 
 Flat timing ran on the same layouts (``make flat-timing``): 37.7 ps of skew at SS and 27.1 ps at
 FF, setup met between registers (+4.47 ps) and missed on the top's port paths (-16.07 ps, worst
-sym_ready[3]), and hold missed in shift into the slices' wrapper ports (-29.45 ps at FF). Not done in
-this pass: better tests for the surviving mutants.
+sym_ready[3]), and hold missed in shift into the slices' wrapper ports (-29.45 ps at FF). Tests for the
+surviving mutants came after these runs; the mutant check then passed at both levels (see
+``mutants-2.rst``), but those tests have not run on the netlists in a whole run.
 
 The top's setup miss lies on input ports that the flow's own timing read as met (+0.6 ps at SS);
 the difference between the flow's port reference and sign-off's is not yet explained. One port
