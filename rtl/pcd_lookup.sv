@@ -1081,7 +1081,6 @@ module pcd_lookup
           first_q[s] <= 1'b1;
         end else if (grant_now[s]) begin
           state_q[s] <= S_HDR;
-          saved_pos_q[s] <= bit_pos[s];
           saved_bytes_q[s] <= bytes_q[s];
           for (int i = 0; i < 4; i++) begin
             saved_ring_q[s][i] <= ring_q[s][i];
@@ -1095,6 +1094,9 @@ module pcd_lookup
           state_q[s] <= S_STOP_EMIT;
           stop_reason_q[s] <= reason_now[s];
           stop_index_q[s] <= 3'd0;
+          if (hstop_now[s]) begin
+            saved_pos_q[s] <= hdr_out.hdr_bit_pos;
+          end
         end else if (override[s]) begin
           stop_reason_q[s] <= x_reason;
         end else if (end_now[s] && !islast_q[s]) begin
@@ -1530,6 +1532,6 @@ module pcd_lookup
   // fields that this unit does not read
   logic unused;
 
-  assign unused = ^{win_bits[0][127:71], win_bits[1][127:71], win[127:63], dist_scaled[10:5], desc_rdata[0][63:59], desc_rdata[1][63:59], desc_rdata[0][41:38], desc_rdata[1][41:38], desc_rdata[0][20:17], desc_rdata[1][20:17], x_dist[29:24], hdr_out.btype_desc[0][20:17], hdr_out.btype_desc[1][20:17], hdr_out.btype_desc[2][20:17], hdr_out.bcount_desc[0][20:17], hdr_out.bcount_desc[1][20:17], hdr_out.bcount_desc[2][20:17], c_hcode[9:6], b_sym[10:9]};
+  assign unused = ^{bit_pos[0], bit_pos[1], win_bits[0][127:71], win_bits[1][127:71], win[127:63], dist_scaled[10:5], desc_rdata[0][63:59], desc_rdata[1][63:59], desc_rdata[0][41:38], desc_rdata[1][41:38], desc_rdata[0][20:17], desc_rdata[1][20:17], x_dist[29:24], hdr_out.btype_desc[0][20:17], hdr_out.btype_desc[1][20:17], hdr_out.btype_desc[2][20:17], hdr_out.bcount_desc[0][20:17], hdr_out.bcount_desc[1][20:17], hdr_out.bcount_desc[2][20:17], c_hcode[9:6], b_sym[10:9]};
 
 endmodule
