@@ -302,6 +302,8 @@ module pcd_lookup
   logic [1:0]  queue_rp_q    [2];
   logic [2:0]  queue_used_q  [2];
   logic [2:0]  queue_res_q   [2];
+  logic        room_q;
+  logic        room_pair_q;
   logic [3:0]  credit_q;
   logic        sym_valid_q;
   logic [47:0] sym_data_q;
@@ -569,6 +571,7 @@ module pcd_lookup
 
   // sequencing conditions
   logic room;
+  logic space;
   logic mb_end;
   logic ent_drop;
   logic live;
@@ -587,7 +590,9 @@ module pcd_lookup
   assign live = have && !ent_drop;
   assign copy_here = e_copy_here;
   assign rec_here = e_rec_here;
-  assign go = live && enough && (room || !(copy_here || rec_here));
+  // the last literal before an implicit distance writes its record and reserves its copy's entry, so it needs two free entries
+  assign space = (copy_here && rec_here) ? room_pair_q : (room_q || !(copy_here || rec_here));
+  assign go = live && enough && space;
   assign trunc = live && !enough && wend;
   assign want_lit = e_want_lit;
   assign mb_done = e_mb_done;
@@ -953,6 +958,7 @@ module pcd_lookup
   logic        room_s     [2];
   logic        d_wr       [2];
   logic        step_qwr   [2];
+  logic        step_res   [2];
   logic        sg_want    [2];
   logic        sg_grant   [2];
   logic [46:0] sg_rec     [2];
@@ -971,6 +977,7 @@ module pcd_lookup
       room_s[s] = ({1'b0, queue_used_q[s]} + {1'b0, queue_res_q[s]}) < 4'(QDEPTH);
       d_wr[s] = w_valid && (w_slot == 1'(s));
       step_qwr[s] = (p == 1'(s)) && step_rec_valid && !bypass;
+      step_res[s] = (p == 1'(s)) && copy_trig;
       sg_drop[s] = 1'b0;
       sg_want[s] = 1'b0;
       sg_rec[s] = {KIND_STATUS, ST_DROPPED, 40'd0};
@@ -993,7 +1000,7 @@ module pcd_lookup
         sg_want[s] = 1'b1;
         sg_drop[s] = 1'b1;
       end
-      sg_grant[s] = sg_want[s] && room_s[s] && !d_wr[s] && !step_qwr[s];
+      sg_grant[s] = sg_want[s] && room_s[s] && !d_wr[s] && !step_qwr[s] && !step_res[s];
     end
   end
 
@@ -1322,7 +1329,7 @@ module pcd_lookup
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
-        outstanding_q[s] <= outstanding_q[s] + {5'd0, (p == 1'(s)) && copy_trig} - {5'd0, ret_hit[s]} - {5'd0, x_stop && (x_slot == 1'(s))} - {5'd0, c_kill && (c_slot == 1'(s))} - {5'd0, b_kill && (b_slot == 1'(s))};
+        outstanding_q[s] <= outstanding_q[s] + {5'd0, step_res[s]} - {5'd0, ret_hit[s]} - {5'd0, x_stop && (x_slot == 1'(s))} - {5'd0, c_kill && (c_slot == 1'(s))} - {5'd0, b_kill && (b_slot == 1'(s))};
         if (open_now[s]) begin
           ring_q[s][0] <= 24'd4;
           ring_q[s][1] <= 24'd11;
@@ -1457,6 +1464,22 @@ module pcd_lookup
     end
   end
 
+  // flags of the slot that steps in the next cycle, registered to keep the counts off the lookup loop.
+  // that slot does not step in this cycle, so only a status record granted now can add to its queue.
+  logic [3:0] next_fill;
+
+  assign next_fill = {1'b0, queue_used_q[!p]} + {1'b0, queue_res_q[!p]} + {3'd0, sg_grant[!p]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= 1'b1;
+      room_pair_q <= 1'b1;
+    end else begin
+      room_q <= next_fill < 4'(QDEPTH);
+      room_pair_q <= next_fill < 4'(QDEPTH - 1);
+    end
+  end
+
   // record queues, one per slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1481,7 +1504,7 @@ module pcd_lookup
             queue_rp_q[s] <= queue_rp_q[s] + 2'd1;
           end
           queue_used_q[s] <= queue_used_q[s] + {2'd0, d_wr[s] || step_qwr[s] || sg_grant[s]} - {2'd0, pop[s]};
-          queue_res_q[s] <= queue_res_q[s] + {2'd0, (p == 1'(s)) && copy_trig} - {2'd0, w_valid && (w_slot == 1'(s))} - {2'd0, x_stop && (x_slot == 1'(s))} - {2'd0, c_kill && (c_slot == 1'(s))} - {2'd0, b_kill && (b_slot == 1'(s))};
+          queue_res_q[s] <= queue_res_q[s] + {2'd0, step_res[s]} - {2'd0, w_valid && (w_slot == 1'(s))} - {2'd0, x_stop && (x_slot == 1'(s))} - {2'd0, c_kill && (c_slot == 1'(s))} - {2'd0, b_kill && (b_slot == 1'(s))};
         end
       end
     end
