@@ -425,10 +425,12 @@ Return lanes
 The copy engine sends exactly one return per copy record, in order per slot,
 and none for literal or status records. A return carries the slot and the
 stream's last two output bytes after that copy. The lookup unit counts the
-outstanding copies of each slot. When the newest context source of a stream
-is a copy, its next literal takes its context bytes from the return that
-brings the count to zero, so a return for an older copy is never used. The
-count survives a reopen, so returns for copies of the previous stream are
+outstanding copies of each slot. At most 63 copies of a slot await their
+returns. When 63 do, the slot's next copy record and the rest of its stream
+wait until a return for that slot arrives. When the newest context source of a
+stream is a copy, its next literal takes its context bytes from the return
+that brings the count to zero, so a return for an older copy is never used.
+The count survives a reopen, so returns for copies of the previous stream are
 drained before they could reach the new one, whose literal history starts at
 zero.
 

@@ -58,6 +58,7 @@ module pcd_lookup
 );
 
   localparam int QDEPTH = 4;
+  localparam logic [5:0] COUNT_TOP = 6'd63;
 
   // stream states
   localparam logic [2:0] S_IDLE      = 3'd0;
@@ -304,6 +305,7 @@ module pcd_lookup
   logic [2:0]  queue_res_q   [2];
   logic        room_q;
   logic        room_pair_q;
+  logic        count_top_q;
   logic [3:0]  credit_q;
   logic        sym_valid_q;
   logic [47:0] sym_data_q;
@@ -592,7 +594,7 @@ module pcd_lookup
   assign rec_here = e_rec_here;
   // the last literal before an implicit distance writes its record and reserves its copy's entry, so it needs two free entries
   assign space = (copy_here && rec_here) ? room_pair_q : (room_q || !(copy_here || rec_here));
-  assign go = live && enough && space;
+  assign go = live && enough && space && !(copy_here && count_top_q);
   assign trunc = live && !enough && wend;
   assign want_lit = e_want_lit;
   assign mb_done = e_mb_done;
@@ -1474,9 +1476,12 @@ module pcd_lookup
     if (!rst_n) begin
       room_q <= 1'b1;
       room_pair_q <= 1'b1;
+      count_top_q <= 1'b0;
     end else begin
       room_q <= next_fill < 4'(QDEPTH);
       room_pair_q <= next_fill < 4'(QDEPTH - 1);
+      // a copy waits while the slot's count is at its top, so the count never wraps
+      count_top_q <= (outstanding_q[!p] == COUNT_TOP);
     end
   end
 
