@@ -63,7 +63,8 @@ These rules fix the outcome wherever the record formats leave a choice.
   whose entries take the count past 8,192 stops the stream with TABLES.
 * NBLTYPESL > 64 stops the stream with BLOCK_TYPES as soon as NBLTYPESL is read.
 * A complex code stops with MALFORMED as soon as its code space goes negative, or
-  when a repeat code runs past the alphabet.
+  when a repeat code runs past the alphabet. A simple code stops with MALFORMED at the
+  first symbol that repeats an earlier one or lies beyond the alphabet.
 * Padding bits before an uncompressed or metadata meta-block body must be zero
   (MALFORMED otherwise). Bits after the last meta-block are not checked.
 * A command whose insert length exceeds the bytes left in the meta-block stops with

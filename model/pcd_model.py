@@ -378,13 +378,13 @@ class StreamDecoder:
             count = read(2) + 1
             width = (alphabet - 1).bit_length()
             symbols = []
+            # each symbol is judged as it is read, so a repeat ahead of the end of the data
+            # is MALFORMED
             for _ in range(count):
                 symbol = read(width)
-                if symbol >= alphabet:
+                if symbol >= alphabet or symbol in symbols:
                     raise Fault(RSN_MALFORMED)
                 symbols.append(symbol)
-            if len(set(symbols)) != count:
-                raise Fault(RSN_MALFORMED)
             if count == 1:
                 return self.allocate(PrefixCode(None, single=symbols[0]))
             shapes = {2: (1, 1), 3: (1, 2, 2), 4: (2, 2, 2, 2)}
