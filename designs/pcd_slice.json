@@ -73,7 +73,9 @@
       "+test=stalls +seed=3",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=tap",
-      "+test=returns"
+      "+test=returns",
+      "+test=backlog",
+      "+test=reset_timing +case=resets +ram_stuck_cell"
     ]
   },
   "spec": "doc/specification.rst",

@@ -188,6 +188,11 @@ but its true place depends on timing, so the testbench matches a DROPPED record
 against the first DROPPED record still expected for its stream, wherever it stands,
 and checks that exactly one arrives for each entry.
 
+A run reads ``tests/cases/RUN`` unless ``+case=NAME`` names another folder, as
+``reset_timing`` reads ``resets``. With ``+ram_stuck_cell`` the model of every
+fakeram7_256x32 (macros 22 to 24 of each slice) reads bit 0 of word 255 as 1. Memory
+BIST finds that cell, and the ``resets`` streams never read it.
+
 Runs
 ----
 
@@ -322,6 +327,45 @@ opened with its own OPEN packet. The sizes below are those of the committed file
        decodes wrong.
      - 232
      - 2,256
+   * - ``backlog``
+     - Streams 1, 3 and 5: 100 commands of four literals from a one-symbol literal
+       tree (0xca), each with an implicit distance and a copy of 14 at distance 6, so
+       the last literal step of every command gives two records. Stream 4 carries the
+       same with 0x35, and streams 0 and 2 ordinary streams. ``sym_ready`` is high in
+       5% of cycles on lane 0, in every tenth cycle on lane 1 and in 15% on lane 2,
+       with stalls of 500 to 3,000 cycles, so these slices run out of lane credits.
+       Streams 6 to 11: 64, 65, 128, 200, 127 and 256 copies with no literal between,
+       all but the first in a meta-block of insert-0 copies with one command symbol
+       each, then a meta-block whose first literal has a tree of its own only in the
+       context of the last copy's bytes (LSB6 mode). The copy engine of lanes 3 to 5
+       holds every return until its lane has sent no record for 600 cycles, then sends
+       one every 20 cycles until none is left, so the design may hold copies back. A
+       decoded literal whose record follows a copy must leave after that copy's return
+       was sent. Streams 6 to 11 then carry twelve streams that stop, each reopened by
+       the next. Five stop in a header after metadata meta-blocks: TRUNCATED at 592
+       after metadata at 232, 392 and 440 (cut at bit 712), TRUNCATED at 360 after a
+       first metadata meta-block, MALFORMED and TRUNCATED after a decoded meta-block
+       and metadata, and BLOCK_TYPES. Seven end with the last bit of a MALFORMED field:
+       a metadata reserved bit (a one-byte stream, and a later header without and with
+       ISLAST) and a repeated simple-code symbol (the fourth, before the tree-select
+       bit, in the first and a later literal code and a command code, and the second).
+     - 124
+     - 4,700
+   * - ``reset_timing``
+     - The ``resets`` streams, with ``+ram_stuck_cell``. Four times in mid-traffic,
+       ``rst_n`` falls 0.3 ns after a ``clk`` edge after which ``s_axis_tready`` is
+       high, a lane holds a record and a credit pulse stands. All three must be low
+       0.1 ns before each of the next four edges. The traffic then ends without a
+       reset. Memory BIST follows with the stuck cells, and a run without a reset must
+       read done 1, aborted 0 and fail bits 22 to 24 in slice 5. The end of a run is
+       found to within 1.5 ns by bisection on the time of a 48-cycle reset after the
+       update of MBIST_RUN, between runs that abort and runs that finish. Then 17 runs
+       take the reset from 1 ns before that point to 23 ns after it, in steps of
+       1.5 ns. Every run that reads done 1 must read exactly those fail bits, one that
+       reads done 0 must read aborted 1, and one whose reset came more than three
+       cycles after the end must read done 1.
+     - 44
+     - 679
 
 Testbench
 ---------
@@ -388,7 +432,8 @@ top's run of mutants-3 (7050aec with the case files described here):
      -
 
 The ten runs take 32.2 s of simulation together (beside other runs on the machine),
-against the limit of 40 s. The symbols counted in a slice's window can
+against the limit of 40 s. ``backlog`` and ``reset_timing`` came after run mutants-3.
+The symbols counted in a slice's window can
 exceed its cycles by one at the window edges, so a slice can show 1.001. The figure is
 the lowest slice's rate.
 
@@ -724,3 +769,13 @@ all timing, the behaviour during and after a reset and the DROPPED position are 
 to the testbench. A DICTIONARY stop inside a stream from the ``brotli`` package is
 accepted when the output up to it matches, so a fault that ends in a false dictionary
 reference inside those two inputs would pass ``check_model.py``.
+
+On the present RTL ``backlog`` and ``reset_timing`` fail, and each of their parts fails
+when run on its own. The lane streams get a copy record where the first literal of a
+command is due (stream 1, record 14). With 64 or more copies outstanding the literal
+leaves before the last copy's return, and with 63 it waits. Every stop stream gives
+the wrong STOP record, with the offset of the first metadata header (or 0) after
+metadata and TRUNCATED for MALFORMED at the end of the data, except the simple code
+whose second symbol repeats the first. In ``reset_timing`` the three ports are still
+active before the first edge of the reset, and a core reset just after the end of
+memory BIST leaves done 1 without the fail bits.

@@ -8,6 +8,11 @@ module fakeram7_256x32 (
 );
 
   logic [31:0] mem [0:255];
+  logic        stuck_cell = 1'b0;
+
+  // +ram_stuck_cell holds bit 0 of word 255 at 1 on every read, a cell fault for memory BIST runs
+  initial
+    stuck_cell = $test$plusargs("ram_stuck_cell");
 
   // A write replaces the word and a read returns the word before the write.
   // An unknown enable or address makes the read unknown and, when a write may
@@ -24,7 +29,7 @@ module fakeram7_256x32 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] | {31'd0, stuck_cell && addr_in == 8'd255};
     end
   end
 

@@ -29,6 +29,16 @@ module pcd_tb;
   localparam int START_FIRST   = 4;
   localparam int START_LAST    = 26;
   localparam int TEST_LIMIT    = 200;
+  localparam int SPARSE_LANES  = 3;
+  localparam int RETURN_QUIET  = 600;
+  localparam int RETURN_GAP    = 20;
+  localparam int EDGE_RESETS   = 4;
+  localparam int EDGE_SEARCH   = 20000;
+  localparam int WINDOW_STEPS  = 17;
+  localparam real EDGE_RESET_NS  = 0.3;
+  localparam real EDGE_SAMPLE_NS = 0.1;
+  localparam real EDGE_MARGIN_NS = 0.1;
+  localparam logic [24:0] STUCK_FAIL = 25'h1c0_0000;
   localparam real TCK_NS       = 10.0;
 
   // record fields
@@ -58,6 +68,7 @@ module pcd_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
+  localparam int READY_SPARSE = 3;
 
   // drop protocol phases
   localparam int DROP_NONE = 0;
@@ -139,6 +150,8 @@ module pcd_tb;
   bit          host_random = 1'b0;
   int unsigned random_state = 1;
   bit          clock_enable = 1'b1;
+  bit          return_hold = 1'b0;
+  bit          literal_order = 1'b0;
 
   // case files
   logic [295:0] beat_mem [0:BEAT_MAX];
@@ -193,6 +206,9 @@ module pcd_tb;
   // copy engine
   return_t return_queue [LANE_SPACE][$];
   bit      lane_hold [NUM_SLICES];
+  longint  lane_record [NUM_SLICES];
+  longint  return_next [NUM_SLICES];
+  bit      return_trickle [NUM_SLICES];
   int      stall_left [NUM_SLICES];
   bit      offered_valid [NUM_SLICES];
   logic [SYM_W-1:0] offered_data [NUM_SLICES];
@@ -322,6 +338,9 @@ module pcd_tb;
       "resets":       begin ready_mode = READY_RANDOM; return_min = 0;  return_max = 4;   end
       "tap":          begin ready_mode = READY_ALWAYS; return_min = 0;  return_max = 4;   end
       "returns":      begin ready_mode = READY_ALWAYS; return_min = 16; return_max = 96;  end
+      "backlog":      begin ready_mode = READY_SPARSE; return_min = 0;  return_max = 8;
+                            return_hold = 1'b1; literal_order = 1'b1; end
+      "reset_timing": begin ready_mode = READY_RANDOM; return_min = 0;  return_max = 4;   end
       default:        fail({"unknown test ", test_name});
     endcase
     load_cases();
@@ -470,6 +489,9 @@ module pcd_tb;
     for (int l = 0; l < NUM_SLICES; l++) begin
       return_queue[l].delete();
       lane_hold[l] = 1'b0;
+      lane_record[l] = cycle;
+      return_next[l] = 0;
+      return_trickle[l] = 1'b0;
       lane_release[l] = -1;
       offered_valid[l] = 1'b0;
       test_expected[l] = 1'b0;
@@ -653,6 +675,21 @@ module pcd_tb;
           stall_left[lane] = random_range(40, 400);
         return random_range(0, 99) < 70;
       end
+      // The first lanes take a record in 5 to 15% of cycles, lane 1 in a fixed pattern, and
+      // stall for up to 3,000 cycles now and then, so that their slices run out of lane credits.
+      READY_SPARSE: begin
+        if (lane >= SPARSE_LANES)
+          return 1'b1;
+        if (stall_left[lane] > 0) begin
+          stall_left[lane]--;
+          return 1'b0;
+        end
+        if (random_range(0, 9999) < 2)
+          stall_left[lane] = random_range(500, 3000);
+        if (lane == 1)
+          return cycle % 10 == 0;
+        return random_range(0, 99) < (lane == 0 ? 5 : 15);
+      end
       default: return 1'b1;
     endcase
   endfunction
@@ -694,6 +731,7 @@ module pcd_tb;
     s = 2 * lane + int'(record[47]);
     records_seen++;
     progress_cycle = cycle;
+    lane_record[lane] = cycle;
 
     if (lane_quiet[lane])
       fail($sformatf("lane %0d sent %s after its TEST record (cycle %0d)", lane, describe(record), t));
@@ -735,6 +773,14 @@ module pcd_tb;
       return;
     end
     entry = record_mem[expected[s][position]];
+
+    // a decoded literal after a copy takes its context from that copy's return
+    if (literal_order && record[46:45] == KIND_LITERAL && position > 0 && nsym(s, position) > 0 &&
+        record_mem[expected[s][position - 1]][62:61] == KIND_COPY &&
+        (return_cycle[s][position - 1] < 0 || return_cycle[s][position - 1] >= t))
+      fail($sformatf("run %s stream %0d record %0d: %s at cycle %0d before the return of copy record %0d was sent (%0d returns of the stream outstanding)",
+                     test_name, s, position, describe(record), t, position - 1, copies_out[s]));
+
     if (entry[63:16] !== record) begin
       fail($sformatf("run %s stream %0d record %0d (records.hex line %0d): expected %s got %s at cycle %0d",
                      test_name, s, position, expected[s][position], describe(entry[63:16]),
@@ -759,6 +805,17 @@ module pcd_tb;
     end
   endfunction
 
+  // The copy engine of the last lanes holds its returns until the lane has sent no record for
+  // RETURN_QUIET cycles, then sends one every RETURN_GAP cycles until none is left.
+  function automatic bit return_release(int lane);
+    if (!return_hold || lane < SPARSE_LANES)
+      return 1'b1;
+    if (!return_trickle[lane] && cycle - lane_record[lane] < RETURN_QUIET)
+      return 1'b0;
+    return_trickle[lane] = 1'b1;
+    return cycle >= return_next[lane];
+  endfunction
+
   function automatic void engine_step();
     bit ready;
     logic [SYM_W-1:0] record;
@@ -779,13 +836,17 @@ module pcd_tb;
       if (stale_enable && (!rst_n || release_edges < RESET_QUIET)) begin
         ret_valid[l] <= 1'b1;
         ret_data[RET_W*l +: RET_W] <= RET_W'(random_next());
-      end else if (rst_n && !quiet_now && return_queue[l].size() > 0 && return_queue[l][0].due <= cycle + 1) begin
+      end else if (rst_n && !quiet_now && return_queue[l].size() > 0 && return_queue[l][0].due <= cycle + 1 &&
+                   return_release(l)) begin
         ret = return_queue[l].pop_front();
+        return_next[l] = cycle + RETURN_GAP;
         ret_valid[l] <= 1'b1;
         ret_data[RET_W*l +: RET_W] <= ret.data;
         copies_out[ret.stream]--;
         return_cycle[ret.stream][ret.index] = cycle + 1;
         return_alone[ret.stream][ret.index] = copies_out[ret.stream] == 0;
+        if (return_queue[l].size() == 0)
+          return_trickle[l] = 1'b0;
       end else begin
         ret_valid[l] <= 1'b0;
         ret_data[RET_W*l +: RET_W] <= RET_W'(random_next());
@@ -1586,6 +1647,148 @@ module pcd_tb;
     wir_load(wir_all(WIR_BYPASS));
   endtask
 
+  // rst_n falls just after an edge at which a beat can be taken, a record stands on a lane and a
+  // credit pulse is out, and the three must be quiet before the next edge and through the reset
+  task automatic reset_after_edge();
+    int searched;
+    longint edge_cycle;
+    searched = 0;
+    do begin
+      @(posedge clk);
+      #(EDGE_SAMPLE_NS);
+      searched++;
+      if (searched > EDGE_SEARCH)
+        fail($sformatf("no edge with s_axis_tready, a lane record and a credit pulse in %0d cycles", EDGE_SEARCH));
+    end while (!(s_axis_tready === 1'b1 && |sym_valid === 1'b1 && |s_axis_credit === 1'b1));
+    edge_cycle = cycle;
+    #(EDGE_RESET_NS - EDGE_SAMPLE_NS);
+    rst_n = 1'b0;
+    $display("reset_timing: rst_n falls %0.1f ns after the edge of cycle %0d (sym_valid %b, s_axis_credit %b)",
+             EDGE_RESET_NS, edge_cycle, sym_valid, s_axis_credit);
+
+    for (int k = 1; k <= RESET_TAKES; k++) begin
+      @(negedge clk);
+      #(period_ns / 2.0 - EDGE_MARGIN_NS);
+      if (s_axis_tready !== 1'b0 || sym_valid !== '0 || s_axis_credit !== '0)
+        fail($sformatf("rst_n fell %0.1f ns after the edge of cycle %0d: before edge %0d of the reset (%0.3f ns) s_axis_tready %b, sym_valid %b, s_axis_credit %b",
+                       EDGE_RESET_NS, edge_cycle, k, $realtime, s_axis_tready, sym_valid, s_axis_credit));
+    end
+    repeat (RESET_CYCLES - RESET_TAKES) @(posedge clk);
+    #(EDGE_RESET_NS);
+    rst_n = 1'b1;
+    repeat (RESET_QUIET + 2) @(posedge clk);
+  endtask
+
+  // a run with a core reset placed offset_ns after the edge into Update-DR; returns the last
+  // slice's status
+  task automatic bist_reset_trial(input real offset_ns, output logic [STATUS_BITS-1:0] status);
+    tap_trst();
+    tap_idle(1);
+    expect_test_records();
+    fork
+      wir_load(wir_all(WIR_MBIST_RUN));
+      begin
+        @(tap_update);
+        #(offset_ns);
+        core_reset_now(RESET_CYCLES);
+      end
+    join
+    repeat (RESET_QUIET + 2) @(posedge clk);
+    wir_load(wir_all(WIR_MBIST_STATUS));
+    status_read(1);
+    status = status_value[NUM_SLICES - 1];
+
+    // a finished run reports its fail bits whenever the reset came
+    if (status[25] === 1'b1 && status[24:0] !== STUCK_FAIL)
+      fail($sformatf("memory BIST: a core reset %0.2f ns after the update of MBIST_RUN, at the end of the run, left done 1 with fail bits 0x%07h, not 0x%07h (status 0x%07h)",
+                     offset_ns, status[24:0], STUCK_FAIL, status));
+    if (status[25] !== 1'b1 && status[26] !== 1'b1)
+      fail($sformatf("memory BIST: a core reset %0.2f ns after the update of MBIST_RUN left neither done nor aborted (status 0x%07h)",
+                     offset_ns, status));
+  endtask
+
+  // Every fakeram7_256x32 (macros 22 to 24) holds a stuck cell in this run. The end of a run is
+  // found from the boundary between aborted and finished runs, and resets then fall across the
+  // two tck periods in which done crosses to the wrapper.
+  task automatic done_window_sweep();
+    longint update_cycle;
+    longint before_cycle;
+    longint seen_cycle;
+    real low;
+    real high;
+    real middle;
+    real offset;
+    logic [STATUS_BITS-1:0] status;
+
+    // a run without a reset reports the stuck cells
+    tap_trst();
+    tap_idle(1);
+    expect_test_records();
+    wir_load(wir_all(WIR_MBIST_RUN));
+    update_cycle = update_at;
+    wir_load(wir_all(WIR_MBIST_STATUS));
+    seen_cycle = update_cycle;
+    do begin
+      before_cycle = seen_cycle;
+      status_read(1);
+      seen_cycle = capture_at;
+    end while (status_value[NUM_SLICES - 1][25] !== 1'b1 && seen_cycle - update_cycle < 20000);
+    check_status(NUM_SLICES - 1, 1'b0, 1'b1, 1'b0, "memory BIST with stuck cells");
+    if (status_value[NUM_SLICES - 1][24:0] !== STUCK_FAIL)
+      fail($sformatf("memory BIST with stuck cells: fail bits 0x%07h, not 0x%07h", status_value[NUM_SLICES - 1][24:0],
+                     STUCK_FAIL));
+    core_reset(RESET_CYCLES);
+
+    // boundary
+    low = real'(before_cycle - update_cycle - RESET_CYCLES) * period_ns;
+    high = real'(seen_cycle - update_cycle + RESET_CYCLES) * period_ns;
+    bist_reset_trial(low, status);
+    if (status[26] !== 1'b1)
+      fail($sformatf("done crossing: a core reset %0.2f ns after the BIST start did not set aborted", low));
+    bist_reset_trial(high, status);
+    if (status[25] !== 1'b1)
+      fail($sformatf("done crossing: a core reset %0.2f ns after the BIST start, past done, lost done", high));
+    while (high - low > 1.5) begin
+      middle = (low + high) / 2.0;
+      bist_reset_trial(middle, status);
+      if (status[25] === 1'b1)
+        high = middle;
+      else
+        low = middle;
+    end
+    $display("done crossing: runs end between %0.2f and %0.2f ns after the update", low, high);
+
+    // the crossing window, in steps of 1.5 ns from just before the boundary
+    for (int k = 0; k < WINDOW_STEPS; k++) begin
+      offset = high - 1.0 + 1.5 * real'(k);
+      bist_reset_trial(offset, status);
+      if (status[25] !== 1'b1 && offset > high + 3.0 * period_ns)
+        fail($sformatf("done crossing: a core reset %0.2f ns after the update, %0.2f ns after the end of the run, left done 0 (status 0x%07h)",
+                       offset, offset - high, status));
+    end
+    $display("done crossing: %0d core resets from 1.0 ns before to %0.1f ns after the end of the run",
+             WINDOW_STEPS, 1.5 * real'(WINDOW_STEPS - 1) - 1.0);
+  endtask
+
+  task automatic run_reset_timing();
+    host_enable = 1'b1;
+    power_on(1'b1);
+
+    // resets just after an edge in mid-traffic
+    for (int k = 0; k < EDGE_RESETS; k++) begin
+      wait_fraction(5 + 10 * k);
+      reset_after_edge();
+    end
+    wait_traffic("resets after an edge");
+    drain(200);
+    check_credits_home("resets after an edge");
+
+    // core resets at the end of memory BIST
+    host_enable = 1'b0;
+    replay_on_reset = 1'b0;
+    done_window_sweep();
+  endtask
+
   // figures
   function automatic longint at(int s, int position);
     if (position < 0 || position >= deliver_cycle[s].size())
@@ -1762,6 +1965,9 @@ module pcd_tb;
     for (int l = 0; l < NUM_SLICES; l++) begin
       lane_hold[l] = 1'b0;
       lane_release[l] = -1;
+      lane_record[l] = 0;
+      return_next[l] = 0;
+      return_trickle[l] = 1'b0;
       stall_left[l] = 0;
       offered_valid[l] = 1'b0;
       offered_data[l] = '0;
@@ -1776,6 +1982,7 @@ module pcd_tb;
       "stalls": run_stalls();
       "resets": run_resets();
       "tap":    run_tap();
+      "reset_timing": run_reset_timing();
       default:  run_traffic();
     endcase
 

@@ -1320,6 +1320,230 @@ def returns():
     return case.write()
 
 
+# lane and return backlogs, stops after metadata and at the end of the data
+
+def lane_backlog_stream(byte, commands):
+    """Commands of four literals from a one-symbol tree, each with an implicit copy of 14 at
+    distance 6, so every command ends in two lane records from one last literal step."""
+    writer = StreamWriter(16)
+    writer.compressed(MetaBlock([Command(bytes([byte]) * 8, 14, 6, implicit=False)]))
+    block = MetaBlock([Command(bytes([byte]) * 4, 14, 6) for _ in range(commands)], last=True)
+    writer.compressed(block)
+    literal_codes, command_codes, _ = block.info["codes"]
+    assert literal_codes[0].single == byte and command_codes[0].single < 128
+    return writer.data()
+
+
+def return_backlog_stream(rng, outstanding):
+    """Copies in this number with no literal between, the last meta-block of them all of insert 0,
+    then a literal whose tree only the last copy's return selects."""
+    writer = StreamWriter(16)
+    # 37 bytes of distinct LSB6 contexts, copied in steps of 5, give 37 last bytes in turn
+    seed = bytes(low | rng.randrange(4) << 6 for low in rng.sample(range(64), 37))
+    writer.compressed(MetaBlock([Command(seed, 5, 37, implicit=False)]))
+    block = MetaBlock([Command(b"", 5, 37, code=0) for _ in range(outstanding - 1)])
+    writer.compressed(block)
+    assert block.info["codes"][1][0].single is not None
+
+    last, _ = writer.history.last_two()
+    literal_map = [0] * 64
+    literal_map[last & 0x3F] = 1
+    literals = bytes(rng.randrange(1, 256) for _ in range(3))
+    writer.compressed(MetaBlock([Command(literals, 4, 37), Command(b"end", 0)], modes=[0],
+                                literal_trees=2, literal_map=literal_map, last=True))
+    return writer.data()
+
+
+def stop_at(data, reason, offset):
+    decoder = verify(data, reason)
+    found = stops(decoder.records)[0].payload & 0xFFFFFFFF
+    assert found == offset, f"stop at bit {found}, not {offset}"
+    return data
+
+
+def header_fields(bits, mlen, nibbles=4):
+    """A compressed meta-block header up to its literal code: one block type and one tree each."""
+    bits.write(0, 1)
+    bits.write(nibbles - 4, 2)
+    bits.write(mlen - 1, 4 * nibbles)
+    bits.write(0, 1)
+    for _ in range(3):
+        write_count(bits, 1)
+    bits.write(0, 6)
+    bits.write(0, 2)
+    write_count(bits, 1)
+    write_count(bits, 1)
+
+
+def lead_in(modulo):
+    """A stream whose first meta-block, of one-bit literals, ends at a bit position of this
+    value modulo 8."""
+    for count in range(16, 32):
+        writer = StreamWriter(16)
+        writer.compressed(MetaBlock([Command((b"ab" * 16)[:count], 0)]))
+        if writer.writer.position % 8 == modulo:
+            return writer
+    raise AssertionError("no lead-in fits")
+
+
+def metadata_stops(rng):
+    """Streams that stop in the header of a meta-block that follows metadata meta-blocks."""
+    result = []
+
+    def big_block(writer, last=True):
+        lengths = random_lengths(rng, list(range(256)), 256)
+        commands = greedy_commands(text(rng, 200), writer.history.out)
+        return MetaBlock(commands, literal_specs=[CodeSpec(lengths)], last=last)
+
+    # uncompressed, three metadata meta-blocks, then a literal code cut by tlast
+    writer = StreamWriter(16)
+    writer.uncompressed(bytes(rng.randrange(256) for _ in range(26)))
+    assert [writer.metadata(bytes(size)) for size in (18, 4, 17)] == [232, 392, 440]
+    assert writer.compressed(big_block(writer)) == 592
+    result.append(stop_at(writer.data()[:89], RSN_TRUNCATED, 592))
+
+    # a metadata meta-block first
+    writer = StreamWriter(16)
+    writer.metadata(bytes(43))
+    assert writer.compressed(big_block(writer)) == 360
+    result.append(stop_at(writer.data()[:60], RSN_TRUNCATED, 360))
+
+    # a decoded meta-block, two metadata meta-blocks, then an over-subscribed literal code
+    writer = StreamWriter(18)
+    writer.compressed(MetaBlock(greedy_commands(text(rng, 80))))
+    writer.metadata(b"")
+    writer.metadata(bytes(5))
+    start = writer.writer.position
+    header_fields(writer.writer, 100)
+    lengths = [0] * 256
+    for symbol in range(0x61, 0x61 + 10):
+        lengths[symbol] = 3
+    write_complex(writer.writer, lengths)
+    result.append(stop_at(writer.data() + bytes(16), RSN_MALFORMED, start))
+
+    # metadata, then NBLTYPESL above 64
+    writer = StreamWriter(16)
+    writer.metadata(bytes(3))
+    commands = greedy_commands(text(rng, 150))
+    literal_count = sum(len(c.literals) for c in commands)
+    start = writer.compressed(MetaBlock(commands, types=(65, 1, 1), last=True,
+                                        literal_types=[min(i // 2, 64)
+                                                       for i in range(literal_count)]))
+    result.append(stop_at(writer.data(), RSN_BLOCK_TYPES, start))
+
+    # a decoded meta-block, a metadata meta-block, then a header cut by tlast
+    writer = StreamWriter(18)
+    writer.compressed(MetaBlock(greedy_commands(text(rng, 80))))
+    writer.metadata(bytes(9))
+    start = writer.compressed(big_block(writer))
+    result.append(stop_at(writer.data()[:start // 8 + 8], RSN_TRUNCATED, start))
+    return result
+
+
+def end_faults():
+    """Streams whose data ends with the last bit of a malformed field."""
+    result = []
+
+    # one byte: WBITS 22, then a metadata header with the reserved bit set
+    bits = BitWriter()
+    bits.write(1, 1)
+    bits.write(5, 3)
+    bits.write(0, 1)
+    bits.write(3, 2)
+    bits.write(1, 1)
+    result.append(stop_at(bits.data(), RSN_MALFORMED, 0))
+
+    # the same in a later metadata header, without and with ISLAST
+    for last, modulo in ((0, 4), (1, 3)):
+        writer = lead_in(modulo)
+        start = writer.writer.position
+        bits = writer.writer
+        bits.write(last, 1)
+        if last:
+            bits.write(0, 1)
+        bits.write(3, 2)
+        bits.write(1, 1)
+        assert bits.count == 0
+        result.append(stop_at(writer.data(), RSN_MALFORMED, start))
+
+    # a four-symbol simple literal code whose fourth symbol repeats the second, in the first
+    # meta-block (WBITS 10 and five MLEN nibbles bring its end to a byte boundary)
+    bits = BitWriter()
+    bits.write(1, 1)
+    bits.write(0, 3)
+    bits.write(2, 3)
+    header_fields(bits, 0x10064, nibbles=5)
+    bits.write(1, 2)
+    bits.write(3, 2)
+    for symbol in (0x41, 0x42, 0x43, 0x42):
+        bits.write(symbol, 8)
+    assert bits.position == 80
+    result.append(stop_at(bits.data(), RSN_MALFORMED, 0))
+
+    # a second symbol that repeats the first, with the data ending right after it
+    bits = BitWriter()
+    bits.write(1, 1)
+    bits.write(0, 3)
+    bits.write(2, 3)
+    header_fields(bits, 0x10064, nibbles=5)
+    bits.write(1, 2)
+    bits.write(3, 2)
+    for symbol in (0x41, 0x41):
+        bits.write(symbol, 8)
+    assert bits.position == 64
+    result.append(stop_at(bits.data(), RSN_MALFORMED, 0))
+
+    # the same in a later meta-block, for the literal code and for a command code
+    writer = lead_in(3)
+    start = writer.writer.position
+    header_fields(writer.writer, 100)
+    writer.writer.write(1, 2)
+    writer.writer.write(3, 2)
+    for symbol in (0x61, 0x62, 0x63, 0x61):
+        writer.writer.write(symbol, 8)
+    assert writer.writer.count == 0
+    result.append(stop_at(writer.data(), RSN_MALFORMED, start))
+
+    writer = lead_in(7)
+    start = writer.writer.position
+    header_fields(writer.writer, 100)
+    write_code(writer.writer, Code(None, single=0x61), 256, CodeSpec())
+    writer.writer.write(1, 2)
+    writer.writer.write(3, 2)
+    for symbol in (130, 131, 132, 130):
+        writer.writer.write(symbol, 10)
+    assert writer.writer.count == 0
+    result.append(stop_at(writer.data(), RSN_MALFORMED, start))
+    return result
+
+
+def backlog():
+    case = Case("backlog")
+
+    # both streams of slices 0 to 2 decode while their lanes stall
+    rng = random.Random(1000)
+    for slice_index in range(3):
+        case.stream(2 * slice_index + 1, lane_backlog_stream(0xCA, 100))
+        if slice_index == 2:
+            case.stream(2 * slice_index, lane_backlog_stream(0x35, 100))
+        else:
+            case.stream(2 * slice_index, ordinary(rng, 1500, blocks=3))
+
+    # copies awaiting their returns on both slots of slices 3 to 5
+    for stream, outstanding in zip(range(6, 12), (64, 65, 128, 200, 127, 256)):
+        case.stream(stream, return_backlog_stream(random.Random(1010 + stream), outstanding))
+
+    # stops, each stream reopened by the next
+    rng = random.Random(1020)
+    faults = metadata_stops(rng) + end_faults()
+    for position, data in enumerate(faults):
+        stream = 6 + position % 6
+        decoder = StreamDecoder(data, Lz77())
+        decoder.run()
+        case.stream(stream, data, stops(decoder.records)[0].payload >> 32)
+    return case.write()
+
+
 RUNS = {
     "workload": workload,
     "virus": virus,
@@ -1331,6 +1555,7 @@ RUNS = {
     "resets": lambda: ordinary_case("resets", 60, 900).write(),
     "tap": lambda: ordinary_case("tap", 60, 950).write(),
     "returns": returns,
+    "backlog": backlog,
 }
 
 
