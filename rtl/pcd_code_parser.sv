@@ -619,14 +619,32 @@ module pcd_code_parser
     endcase
   end
 
+  // bits that decide the step's fault
+  // A step can read a field that may be malformed together with the bits after
+  // it (MLEN with ISUNCOMPRESSED, the reserved bit with MSKIPBYTES, the fourth
+  // simple symbol with the tree select). The field is judged on its own bits, so
+  // data that ends in the later bits still stops with the field's fault.
+  logic [6:0] judge_need;
+
+  always_comb begin
+    case (state)
+      S_MLEN:  judge_need = {2'd0, nibbles, 2'd0};
+      S_META:  judge_need = 7'd1;
+      S_SSYM:  judge_need = {3'd0, tree_abits};
+      default: judge_need = need;
+    endcase
+  end
+
   logic step;
   logic fire;
+  logic judged;
   logic starve;
 
   // The window still shows the old bits in the cycle of a registered shift, so
   // every field step is followed by one idle cycle, in which the unpacker refills.
   assign step = want && !p_shift_en;
   assign fire = step && enough;
+  assign judged = step && fits(judge_need);
   assign starve = step && !enough && hw_end;
 
   // field errors
@@ -725,14 +743,14 @@ module pcd_code_parser
     end else if (state == S_CMRUN && cm_done && (cm_err || cm_trunc)) begin
       stop_now = 1'b1;
       stop_code = cm_trunc ? RSN_TRUNCATED : RSN_MALFORMED;
+    end else if (judged && malformed) begin
+      stop_now = 1'b1;
     end else if (starve) begin
       stop_now = 1'b1;
       stop_code = RSN_TRUNCATED;
     end else if (fire && too_many_types) begin
       stop_now = 1'b1;
       stop_code = RSN_BLOCK_TYPES;
-    end else if (fire && malformed) begin
-      stop_now = 1'b1;
     end else if (state == S_CLINIT && !(clc_codes == 5'd1 || clc_space == 7'sd0)) begin
       stop_now = 1'b1;
     end else if (acct_go && acct_fault) begin
