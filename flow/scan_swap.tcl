@@ -23,6 +23,8 @@ set swapped 0
 set skipped {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # Only flops without set or clear have a scan twin. Those with an asynchronous clear (the synchronizer
+  # stages, the TAP and wrapper registers, and the top's host and lane port registers) stay plain.
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
     if {[string match DFF* $master]} {
       lappend skipped "[plain_name $inst] $master"

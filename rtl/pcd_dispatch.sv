@@ -37,11 +37,17 @@ module pcd_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_count <= '0;
+    end else if (!s_axis_tready) begin
+      release_count <= release_count + 3'd1;
+    end
+  end
+
+  // The port registers are cleared as the synchronizer's output falls, so that
+  // no transfer completes at the first clk edge after rst_n is asserted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      if (!s_axis_tready) begin
-        release_count <= release_count + 3'd1;
-      end
       s_axis_tready <= s_axis_tready | (release_count == 3'd5);
     end
   end
@@ -73,7 +79,7 @@ module pcd_dispatch
   end
 
   // credit return
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_credit <= '0;
     end else begin

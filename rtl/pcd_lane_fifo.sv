@@ -91,8 +91,8 @@ module pcd_lane_fifo
     end
   end
 
-  // port register
-  always_ff @(posedge clk) begin
+  // port register, cleared as the reset synchronizer's output falls
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
     end else if (out_free) begin
