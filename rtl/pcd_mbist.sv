@@ -4,6 +4,7 @@ module pcd_mbist
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  start_request,
+  input  logic                  wrapper_live,
   output logic                  bist_active,
   output logic                  done,
   output logic [NUM_MACROS-1:0] fail,
@@ -26,6 +27,8 @@ module pcd_mbist
   localparam logic [2:0] EL_UP_R0    = 3'd5;
 
   logic                  request_sync;
+  logic                  wrapper_live_sync;
+  logic                  result_clear;
   logic                  request_prev_q;
   logic                  started_q;
   logic                  start;
@@ -63,7 +66,7 @@ module pcd_mbist
     request_prev_q <= request_sync;
   end
 
-  assign start = !started_q && request_sync && !request_prev_q;
+  assign start = rst_n && !started_q && request_sync && !request_prev_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,16 +140,39 @@ module pcd_mbist
     end
   end
 
-  // Done rises when the compare of the last read has reached fail_q.
+  // compare of the last read reaching the fail bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_q <= 3'd0;
-      done_q <= 1'b0;
-      fail_q <= '0;
     end else begin
       tail_q <= {tail_q[1:0], last_op};
-      done_q <= done_q || tail_q[2];
+    end
+  end
+
+  // wrapper port state, for the result clear
+  pcd_sync u_wrapper_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (wrapper_live),
+    .q     (wrapper_live_sync)
+  );
+
+  // Result of the last finished run. A core reset alone keeps it, so that the
+  // wrapper port takes it whatever the moment of the reset, and a wrapper reset
+  // alone keeps it for the port to take again. Only both resets together, as at
+  // power-up, clear it. The fail bits change only as done rises and at that
+  // clear, so they are settled whenever the port's synchronized done rises.
+  assign result_clear = !rst_n && !wrapper_live_sync;
+
+  always_ff @(posedge clk) begin
+    if (result_clear) begin
+      done_q <= 1'b0;
+      fail_q <= '0;
+    end else if (tail_q[2]) begin
+      done_q <= 1'b1;
       fail_q <= bist_fail;
+    end else if (start) begin
+      done_q <= 1'b0;
     end
   end
 

@@ -184,6 +184,7 @@ module pcd_slice
   logic                  bist_clear;
   logic [NUM_MACROS-1:0] bist_fail;
   logic                  start_request;
+  logic                  wrapper_live;
   logic                  wsp_wso;
 
   // scan chain stubs
@@ -604,6 +605,7 @@ module pcd_slice
     .clk           (clk),
     .rst_n         (rst_q),
     .start_request (start_request),
+    .wrapper_live  (wrapper_live),
     .bist_active   (bist_active),
     .done          (bist_done),
     .fail          (mbist_fail),
@@ -628,7 +630,9 @@ module pcd_slice
     .wso           (wsp_wso),
     .serial_scan   (serial_scan),
     .start_request (start_request),
+    .live          (wrapper_live),
     .core_rst_n    (rst_q),
+    .bist_active   (bist_active),
     .bist_done     (bist_done),
     .bist_fail     (mbist_fail)
   );

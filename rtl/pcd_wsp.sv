@@ -11,7 +11,9 @@ module pcd_wsp
   output logic                  wso,
   output logic                  serial_scan,
   output logic                  start_request,
+  output logic                  live,
   input  logic                  core_rst_n,
+  input  logic                  bist_active,
   input  logic                  bist_done,
   input  logic [NUM_MACROS-1:0] bist_fail
 );
@@ -25,7 +27,11 @@ module pcd_wsp
   localparam int STATUS_W = NUM_MACROS + 2;
 
   logic                  core_rst_sync;
+  logic                  active_sync;
   logic                  done_sync;
+  logic                  done_last_q;
+  logic                  done_rise;
+  logic                  live_q;
   logic [2:0]            wir_shift_q;
   logic [2:0]            wir_q;
   logic                  serial_scan_q;
@@ -33,11 +39,14 @@ module pcd_wsp
   logic [STATUS_W-1:0]   status_q;
   logic                  request_q;
   logic                  running_q;
+  logic                  reset_seen_q;
   logic                  aborted_q;
   logic                  done_seen_q;
   logic [NUM_MACROS-1:0] fail_kept_q;
   logic                  select_status;
   logic                  run_update;
+  logic                  run_repeat;
+  logic                  run_new;
 
   // crossings from the clk domain
   pcd_sync #(
@@ -53,6 +62,16 @@ module pcd_wsp
   pcd_sync #(
     .ASYNC_RESET (1'b1),
     .RESET_VALUE (1'b0)
+  ) u_active_sync (
+    .clk   (wrck),
+    .rst_n (wrstn),
+    .d     (bist_active),
+    .q     (active_sync)
+  );
+
+  pcd_sync #(
+    .ASYNC_RESET (1'b1),
+    .RESET_VALUE (1'b0)
   ) u_done_sync (
     .clk   (wrck),
     .rst_n (wrstn),
@@ -60,8 +79,23 @@ module pcd_wsp
     .q     (done_sync)
   );
 
+  // port out of reset, for the controller's result clear
+  always_ff @(posedge wrck or negedge wrstn) begin
+    if (!wrstn) begin
+      live_q <= 1'b0;
+    end else begin
+      live_q <= 1'b1;
+    end
+  end
+
   // instruction register
+  // The controller starts only one run after each core reset. An update once a
+  // run has been requested or started since then is ignored, so the status keeps
+  // that run's result. The controller's active state covers a request that a
+  // wrapper reset has since cleared here.
   assign run_update = updatewr && selectwir && (wir_shift_q == MBIST_RUN);
+  assign run_repeat = run_update && core_rst_sync && (request_q || active_sync);
+  assign run_new = run_update && !run_repeat;
 
   always_ff @(posedge wrck or negedge wrstn) begin
     if (!wrstn) begin
@@ -96,16 +130,28 @@ module pcd_wsp
     end
   end
 
-  // Result kept over a core reset. The fail bits settle before done rises, so
-  // they are taken when the synchronized done first rises and held after it.
+  // Result taken from the controller. The controller keeps its done over a run
+  // update until the run starts, so only a rising done is a new result. The fail
+  // bits are settled before done rises. A done that falls without an update was
+  // cleared by both resets together, and its copy goes too.
+  always_ff @(posedge wrck or negedge wrstn) begin
+    if (!wrstn) begin
+      done_last_q <= 1'b0;
+    end else begin
+      done_last_q <= done_sync;
+    end
+  end
+
+  assign done_rise = done_sync && !done_last_q;
+
   always_ff @(posedge wrck or negedge wrstn) begin
     if (!wrstn) begin
       done_seen_q <= 1'b0;
       fail_kept_q <= '0;
-    end else if (run_update) begin
+    end else if (run_new || !done_sync) begin
       done_seen_q <= 1'b0;
       fail_kept_q <= '0;
-    end else if (done_sync && !done_seen_q) begin
+    end else if (done_rise) begin
       done_seen_q <= 1'b1;
       fail_kept_q <= bist_fail;
     end
@@ -129,25 +175,35 @@ module pcd_wsp
       request_q <= 1'b0;
     end else if (!core_rst_sync) begin
       request_q <= 1'b0;
-    end else if (run_update) begin
+    end else if (run_new) begin
       request_q <= 1'b1;
     end
   end
 
   // abort tracking
+  // A run whose done has not risen by the end of a core reset is aborted, and so
+  // is an update during the reset, whose request is dropped. The decision waits
+  // for the end of the reset because a run that finished just before the
+  // controller saw the reset still raises done, and the reset lasts longer than
+  // the done takes to cross. After a wrapper reset the run in progress is found
+  // again from the controller's state.
   always_ff @(posedge wrck or negedge wrstn) begin
     if (!wrstn) begin
       running_q <= 1'b0;
+      reset_seen_q <= 1'b0;
       aborted_q <= 1'b0;
-    end else begin
-      if (run_update) begin
-        running_q <= 1'b1;
-      end else if (done_sync || !core_rst_sync) begin
-        running_q <= 1'b0;
-      end
-      if (running_q && !core_rst_sync) begin
-        aborted_q <= 1'b1;
-      end
+    end else if (run_new) begin
+      running_q <= 1'b1;
+      reset_seen_q <= !core_rst_sync;
+    end else if (done_rise) begin
+      running_q <= 1'b0;
+    end else if (running_q && !core_rst_sync) begin
+      reset_seen_q <= 1'b1;
+    end else if (running_q && reset_seen_q) begin
+      running_q <= 1'b0;
+      aborted_q <= 1'b1;
+    end else if (active_sync && !done_sync) begin
+      running_q <= 1'b1;
     end
   end
 
@@ -164,5 +220,6 @@ module pcd_wsp
 
   assign serial_scan  = serial_scan_q;
   assign start_request = request_q;
+  assign live          = live_q;
 
 endmodule

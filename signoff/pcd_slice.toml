@@ -76,7 +76,17 @@ reason = "the memory BIST start request from the wrck domain, held until the cor
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done_q"]
-reason = "memory BIST done, a level that stays high until rst_n"
+reason = "memory BIST done, a level that falls only when a run starts or when rst_n and the wrapper reset are asserted together, so it stays high over either reset alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.active_q"]
+reason = "the controller's run state since the last core reset, with which the wrapper port ignores an update that cannot start a run and finds a run in progress again after its own reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wsp.live_q"]
+reason = "the wrapper port out of reset, which the controller needs to clear its result only when both resets are asserted together, as at power-up"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,7 +96,7 @@ reason = "the slice's core reset, seen by the wrapper port to set the aborted bi
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_q"]
-reason = "the sticky fail bits are captured into the status register only once the synchronized done is high, and they no longer change then"
+reason = "the fail bits are taken into the wrapper's copy only on a rising edge of the synchronized done; the controller writes them only in the cycle in which done rises and clears them only together with done, when rst_n and the wrapper reset are asserted together, so they have been settled for a tck cycle or more whenever they are taken, whatever the moment of a core reset"
 
 # the specification's tck as the top's clock mux passes it to the core clock pin in shift, held to the
 # limits of tck
