@@ -10,7 +10,8 @@ files, drives the beats, plays the copy engine and compares every record it rece
 with the next expected record of the same stream. The interleaving of the two streams
 of a slice on one lane, and all timing, are left to the testbench.
 
-Every file in ``tests/cases/`` is generated. It is rebuilt with
+Every file in ``tests/cases/``, except the inputs of the slack and flat-timing
+checks in ``tests/cases/checks/``, is generated. It is rebuilt with
 ``python3 tests/gen/make_cases.py`` from the repository root (or
 ``make_cases.py RUN ...`` for some runs only). The generator uses fixed seeds, Python
 3.11 and the ``brotli`` package, and writes the same files on every run.

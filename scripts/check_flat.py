@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Holds the flat timing reports of every mode and corner to zero negative slack, the hierarchy's
-skew limit and fully constrained ends, except for misses that signoff/pending lists."""
+skew limit and fully constrained ends, except for misses that signoff/pending lists; a slack miss
+must lie within the figure, modes, corners and ends of its row."""
 import argparse
 import re
 import sys
 
-from pending import pending_keys
+from pending import hidden, pending_keys, report_paths, unwaived, waivers
 
 MODES = ("func", "shift", "mbist")
 CORNERS = ("ss", "ff")
@@ -165,6 +166,20 @@ def shift_balance(path):
     return rows
 
 
+def failing_paths(report, worst):
+    """the failing paths of a timing report, which must show the worst slack and every failing end"""
+    try:
+        paths = report_paths(read(report), report)
+    except ValueError as error:
+        raise Unparsed(str(error))
+    if not paths or min(path["slack"] for path in paths) > worst + 0.01:
+        raise Unparsed(f"{report}: no path of the summary's {worst:.2f} ps")
+    groups = hidden(paths)
+    if groups:
+        raise Unparsed(f"{report}: every path shown in {groups[0]} fails, so failing ends may be left out")
+    return [(path["Startpoint"], path["Endpoint"], path["slack"]) for path in paths if path["slack"] < 0]
+
+
 def unmatched(path):
     """a constraint that matches nothing only warns, so the session's log is read for it"""
     return [line for line in read(path).splitlines() if re.search(r"\bnot found\b", line)]
@@ -178,9 +193,23 @@ def main(argv):
     keys = pending_keys(args.pending)
     failures = []
     waived = []
+    clauses = {}
+    for check in ("setup", "hold"):
+        try:
+            clauses[check] = waivers(args.pending, f"flat_{check}")
+        except ValueError as error:
+            failures.append(str(error))
+            clauses[check] = []
 
     def judge(key, miss):
         (waived if key in keys else failures).append(f"{miss} [{key}]")
+
+    def judge_slack(check, mode, corner, slack, miss, ends=None):
+        reason = unwaived(clauses[check], check, mode, corner, slack, ends)
+        if reason:
+            failures.append(f"{miss}, {reason} [flat_{check}]")
+        else:
+            waived.append(f"{miss} [flat_{check}]")
 
     rows = []
     shift_rows = []
@@ -197,6 +226,8 @@ def main(argv):
                 top_reference_pins = references(f"{prefix}.top_references.rpt")
                 balance = shift_balance(f"{prefix}.shift_balance.rpt") if mode == "shift" else []
                 unmatched_lines = unmatched(f"{prefix}.log")
+                setup_paths = failing_paths(f"{prefix}.setup.rpt", slack["setup_wns"]) if slack["setup_wns"] < 0 else []
+                hold_paths = failing_paths(f"{prefix}.hold.rpt", slack["hold_wns"]) if slack["hold_wns"] < 0 else []
             except Unparsed as error:
                 failures.append(f"{mode} {corner}: {error}")
                 rows.append((mode, corner) + ("-",) * 8 + ("no result",))
@@ -217,8 +248,9 @@ def main(argv):
                     judge("shift_balance", f"{mode} {corner}: {row['slice']} clk and wrck {worst:.2f} ps apart, "
                           f"derated, over {BALANCE_LIMIT:.0f} ps")
                 if row["hold"] < 0:
-                    judge("flat_hold", f"{mode} {corner}: hold slack {row['hold']:.2f} ps into the wrapper of "
-                          f"{row['slice']} ({row['from']} to {row['to']})")
+                    judge_slack("hold", mode, corner, row["hold"], f"{mode} {corner}: hold slack {row['hold']:.2f} ps "
+                                f"into the wrapper of {row['slice']} ({row['from']} to {row['to']})",
+                                (row["from"], row["to"]))
                 shift_rows.append((mode, corner, row["slice"], f"{row['clk'][0]:.2f}", f"{row['clk'][1]:.2f}",
                                    f"{row['wrck'][0]:.2f}", f"{row['wrck'][1]:.2f}", f"{row['late_gap']:.2f}",
                                    f"{row['early_gap']:.2f}", f"{row['hold']:.2f}"))
@@ -226,10 +258,13 @@ def main(argv):
                 failures.append(f"{mode} {corner}: {unannotated} drivers without parasitics")
             if unmatched_lines:
                 failures.append(f"{mode} {corner}: constraint matches nothing: {unmatched_lines[0].strip()}")
-            if slack["setup_wns"] < 0:
-                judge("flat_setup", f"{mode} {corner}: setup slack {slack['setup_wns']:.2f} ps")
-            if slack["hold_wns"] < 0:
-                judge("flat_hold", f"{mode} {corner}: hold slack {slack['hold_wns']:.2f} ps")
+            for check, paths in (("setup", setup_paths), ("hold", hold_paths)):
+                worst = slack[f"{check}_wns"]
+                if worst < 0:
+                    judge_slack(check, mode, corner, worst, f"{mode} {corner}: {check} slack {worst:.2f} ps")
+                for start, end, value in paths:
+                    judge_slack(check, mode, corner, value, f"{mode} {corner}: {check} slack {value:.2f} ps from "
+                                f"{start} to {end}", (start, end))
             if loose:
                 judge("flat_endpoints", f"{mode} {corner}: {loose} unclocked or unconstrained ends")
             # the limit is on the core clock, which the shift mode replaces by the test clock

@@ -50,10 +50,12 @@ after() {
 slice=build/pcd_slice
 top=build/pcd_top
 
-# model, generated cases, configurations, lock, bench, coverage and mutants at both levels, beside the flow
+# model, generated cases, the own checks on their bad inputs, configurations, lock, bench, coverage and
+# mutants at both levels, beside the flow
 (
   step model python3 model/check_model.py
   step model_bad_input bash -c '! python3 model/check_model.py --selftest-bad'
+  step own_checks_bad_input bash scripts/check_cases.sh
   step cases_current bash -c 'python3 tests/gen/make_cases.py && git diff --exit-code --stat -- tests/cases'
   step validate bash -c 'signoff validate signoff/pcd_slice.toml && signoff validate signoff/pcd_top.toml'
   step function_slice signoff run signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants -j "$half" --out build/ci/signoff_slice
@@ -71,7 +73,7 @@ step flow_slice make route-slice abstract-slice $slice/pcd_slice.gds THREADS="$t
 ) &
 slice_checks=$!
 (
-  after flow_slice slack_slice python3 scripts/check_slack.py pcd_slice $slice/6_final_summary.rpt signoff/pending $slice/6_final_drc.rpt
+  after flow_slice slack_slice python3 scripts/check_slack.py pcd_slice $slice/6_final_summary.rpt $slice/6_final_paths.rpt signoff/pending $slice/6_final_drc.rpt
   after flow_slice early_slice signoff run signoff/pcd_slice.toml --early $slice/3_place.def
   after flow_slice equivalence_slice make equivalence-pcd_slice THREADS="$half"
   after flow_slice equivalence_slice_bad_input make equivalence-fault-pcd_slice THREADS="$half"
@@ -91,7 +93,7 @@ for group in placement,grid routing electrical; do
   top_runs+=("$!")
 done
 
-after flow_top slack_top python3 scripts/check_slack.py pcd_top $top/6_final_summary.rpt signoff/pending $top/6_final_drc.rpt
+after flow_top slack_top python3 scripts/check_slack.py pcd_top $top/6_final_summary.rpt $top/6_final_paths.rpt signoff/pending $top/6_final_drc.rpt
 after flow_top early_top signoff run signoff/pcd_top.toml --early $top/3_place.def
 after flow_top equivalence_top make equivalence-pcd_top THREADS="$half"
 after flow_top equivalence_top_bad_input make equivalence-fault-pcd_top THREADS="$half"
@@ -103,5 +105,5 @@ wait "$function_lane" "$slice_checks" "${top_runs[@]}"
 passed=$(grep -lx pass "$results"/* | wc -l)
 failed=$(grep -Lx pass "$results"/* | wc -l)
 echo "ci: $passed passed, $failed failed in $((SECONDS - started_all)) s"
-# every one of the 22 steps above has passed
-[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
+# every one of the 23 steps above has passed
+[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
