@@ -216,12 +216,16 @@ Ordering and shared resources
      - the builder is served; the parser holds its packed word and writes it
        in the next free cycle
    * - two streams waiting for the parser
-     - served in the order in which they asked; a tie goes to slot 0
+     - served in the order in which they asked; a tie goes to slot 0; a stream
+       in HDR holds the parser and builder until its header is read, its data
+       ends or a configuration packet reaches its buffer head, so the other
+       stream's next header waits that long
    * - host beats of different streams
      - each beat goes to its own stream's buffer; streams do not wait on each
        other
-   * - a beat without a credit
-     - dropped and reported by DROPPED; the other streams are unaffected
+   * - a beat that arrives with its stream's buffer full
+     - dropped and, outside TEST, reported by DROPPED; the other streams are
+       unaffected
    * - a configuration packet behind a running stream's data
      - waits at the buffer head; the stream stops with TRUNCATED if it needs
        more bits, and the packet is then taken (a bad packet is then dropped
@@ -355,7 +359,9 @@ Wrapper serial port registers
      - WBY, 1 bit
    * - 1
      - MBIST_RUN
-     - WBY; the update of this instruction starts a run
+     - WBY; only the first update of this instruction after ``rst_n`` starts
+       a run, and a later one starts none, sends no TEST record and leaves the
+       first run's result in the status
    * - 2
      - MBIST_STATUS
      - 27 bits {aborted, done, fail[24:0]}, captured in Capture-DR

@@ -128,7 +128,8 @@ Resets
      - asserted asynchronously, released through a two-stage synchronizer
        in the top, then sent to every slice as a registered synchronous
        reset
-     - 48 ``clk`` cycles with ``clk`` running
+     - 48 ``clk`` cycles with ``clk`` running, and at least four ``tck``
+       cycles with ``tck`` running
      - every decoder register, buffer, FIFO and credit counter, the memory
        BIST controller
    * - ``tap_trst_n``
@@ -139,7 +140,12 @@ Resets
 
 The ``rst_n`` length covers the synchronizer, the top's reset register, the
 slice's local reset pipeline and four ``tck`` cycles, so that the ``tck``
-domain samples a core reset for the BIST aborted bit.
+domain samples a core reset for the BIST aborted bit. If ``tck`` runs for
+fewer than four cycles within ``rst_n``, the wrapper serial ports can miss the
+reset. A BIST run in progress is then not marked aborted, and the start
+request of the last update of the BIST run instruction stays set, so no later
+update starts a run until ``tap_trst_n`` or a core reset that the wrapper
+serial ports see.
 
 A core reset alone closes every stream, empties the input buffers and lane
 FIFOs and ends a BIST run. The host restarts with four credits per stream.
@@ -172,7 +178,8 @@ a DROPPED record.
 Data beats carry the compressed stream in byte order. Bytes are valid where
 ``s_axis_tkeep`` is set, contiguously from byte 0, and bit 0 of byte 0 is the
 first bit of the beat in the stream's bit order. ``s_axis_tlast`` marks the
-last beat of a compressed stream.
+last beat of a compressed stream. A data beat may carry no bytes
+(``s_axis_tkeep`` zero), and with ``s_axis_tlast`` it ends the data.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -269,9 +276,10 @@ reported state.
 
 The stop sequence reports the state at the start of the failing meta-block:
 the bit offset of its header, the bytes produced before it and the four last
-distances of the ring at its start. Records already sent for the failing
-meta-block stand, and the host rewinds its output to the reported byte count
-before it resumes. Static-dictionary references are left to software because
+distances of the ring at its start. Every record of the failing meta-block
+that is decoded before the fault is sent ahead of the stop sequence, and those
+records stand. The host rewinds its output to the reported byte count before
+it resumes. Static-dictionary references are left to software because
 their output length depends on the transform, which the copy record cannot
 carry. Taking them as DICTIONARY stops keeps the byte count, the end of the
 meta-block and the distance ring correct.
@@ -512,12 +520,23 @@ Memory BIST runs a March C- pattern at 1.2 GHz on all 25 macros of a slice at
 once, through the BIST inputs of the SRAM wrappers. It keeps a sticky fail bit
 for each macro, a done bit and an aborted bit. A run starts on the update of
 the run instruction, as a one-shot request that crosses from ``tck`` to
-``clk`` through a synchronizer. The fail and done bits are read back once the
+``clk`` through a synchronizer. Only the first update after ``rst_n`` starts
+a run. A later one starts none and sends no TEST record, and the status keeps
+the result of the first run. The fail and done bits are read back once the
 synchronized done is seen. Starting BIST stops both streams of the slice:
 units drop their work, credits stop, beats are held, and one TEST record (slot
 0) is sent before the lane goes quiet. Only ``rst_n`` ends that state. A core
 reset during a run ends it for good and sets the aborted bit, and a TAP reset
 does not restart the streams.
+
+The wrapper serial port sees the assertion and the release of ``rst_n``
+through a synchronizer, one to four ``tck`` cycles late. An update of the run
+instruction while ``rst_n`` is asserted, or before the port sees its release,
+starts no run and sends no TEST record. While the port sees the core reset,
+such an update also sets the aborted bit, unless the port sees the release in
+the same ``tck`` cycle. The first update after that starts a run. A TAP reset
+clears the aborted bit, and afterwards done and the fail bits of a run that
+finished since the last core reset read again.
 
 The controller drives chip enable, write enable, address, data and compare to
 the SRAM wrappers from registers, and a wrapper takes them in place of its

@@ -60,7 +60,8 @@ These rules fix the outcome wherever the record formats leave a choice.
 * TRUNCATED is reported only when a field or a prefix code uses bits past the end of
   the data. A lookup that peeks past the end is no fault.
 * The table store count of a meta-block covers every prefix code read in its header
-  in stream order, block-type, block-count and context-map codes included. The code
+  in stream order, block-type, block-count and context-map codes included. Code-length
+  codes are not counted, because the parser reads them and never stores them. The code
   whose entries take the count past 8,192 stops the stream with TABLES.
 * NBLTYPESL > 64 stops the stream with BLOCK_TYPES as soon as NBLTYPESL is read.
 * A complex code stops with MALFORMED as soon as its code space goes negative, or
@@ -71,7 +72,7 @@ These rules fix the outcome wherever the record formats leave a choice.
 * A command whose insert length exceeds the bytes left in the meta-block stops with
   MALFORMED before any of its literals. For a copy the checks run in this order after
   its distance is decoded: a ring-derived distance below 1 (MALFORMED), a distance
-  above min(window size - 16, bytes produced) (DICTIONARY), a copy length above the
+  above min((1 << WBITS) - 16, bytes produced) (DICTIONARY), a copy length above the
   bytes left (MALFORMED), a copy length above 2,097,151 (LENGTH). No copy record is
   sent for a copy that fails.
 * A configuration packet that reaches the head of a running stream's buffer (HDR_WAIT,
