@@ -319,12 +319,13 @@ signoff: route gds
 ci:
 	bash scripts/ci.sh $(THREADS)
 
-$(SLICE)/3_place.def: $(SLICE)/3_place.odb
-$(TOP)/3_place.def: $(TOP)/3_place.odb
-$(SLICE)/5_route.def: $(SLICE)/5_route.odb
-$(TOP)/5_route.def: $(TOP)/5_route.odb
-$(SLICE)/6_final.def: $(SLICE)/6_final.odb
-$(TOP)/6_final.def: $(TOP)/6_final.odb
+# each stage writes its DEF beside its database; the empty recipes make make read the DEF's date again
+$(SLICE)/3_place.def: $(SLICE)/3_place.odb ;
+$(TOP)/3_place.def: $(TOP)/3_place.odb ;
+$(SLICE)/5_route.def: $(SLICE)/5_route.odb ;
+$(TOP)/5_route.def: $(TOP)/5_route.odb ;
+$(SLICE)/6_final.def: $(SLICE)/6_final.odb ;
+$(TOP)/6_final.def: $(TOP)/6_final.odb ;
 
 clean:
 	rm -rf $(SLICE) $(TOP)
