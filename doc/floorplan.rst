@@ -362,6 +362,10 @@ The top routes signals on M2 to M7. Its grid:
      - straps over the whole die, which cross the slices' M6 straps
      - 0.544
      - 6.048
+   * - M7
+     - local straps at the ends of the slices' M6 pins (Feed points)
+     - 0.544
+     - three for each column of slices
    * - M8
      - mesh over the whole die
      - 2.0
@@ -383,13 +387,13 @@ Power grid
 Feed points
 ~~~~~~~~~~~
 
-VDD and VSS bumps each repeat every 50 um in both directions, and the VSS array is offset by 25 um in
-both. Each bump is a 16 um pad. At a same-net M9 pitch of 7 um, every pad lies over at least two M9
-straps of its net, where the 10 um pitch of run route-2 gave one. Sign-off feeds each rail at five
-points, 3 um apart, along every M9 strap of its net that lies wholly under a pad, as
-``signoff/pcd_top.bumps.toml`` lists it. ``scripts/bump_map.py`` writes that file from the placed
-grid and fails if any pad lands on fewer than two straps. On the route-3 grid the 135 VDD pads land on
-two or three straps each and the 112 VSS pads on two.
+The bumps stand on one array with a pitch of 50 um in both directions, centred on the die, and VDD and
+VSS alternate along every row and column, so that neighbouring bumps of either rail are 50 um apart.
+VSS takes the corners. On the 739 x 430 um die that gives 15 columns and 9 rows, 67 VDD and 68 VSS
+pads. Each bump is a 16 um pad. At a same-net M9 pitch of 7 um, every pad lies over at least two M9
+straps of its net. Sign-off feeds each rail at five points, 3 um apart, along every M9 strap of its
+net that lies wholly under a pad, as ``signoff/pcd_top.bumps.toml`` lists it. ``scripts/bump_map.py``
+writes that file from the placed grid and fails if any pad lands on fewer than two straps.
 
 The top lands on each slice's M6 supply pins only where one of its M7 straps crosses a pin of the same
 net. The slice's drop analysis is fed at exactly those landings, as ``signoff/pcd_slice.feeds.toml``
@@ -397,21 +401,28 @@ lists them, so the stretch of each M6 pin between two landings is counted in the
 of the two levels add without a gap. ``scripts/slice_feeds.py`` writes that file from the two placed
 grids and fails if the six slices do not meet the same landings.
 
+Sign-off places a slice's current at the two ends of each of its M6 supply pins, so the stretch of
+M6 from a pin's end to its first landing carries a pin's whole share. The planned M7 straps land
+3.5 um (VSS) and 0.4 um (VDD) inside a slice's west edge and 5.7 um (VSS) and 2.7 um (VDD) inside
+its east edge. Three local M7 straps of 0.544 um run the full height of each column of slices, VSS
+at 1.44 um from the west edge and VSS and VDD at 231.3 and 232.25 um, so that every pin end has a
+landing of its net within 1.7 um.
+
 .. list-table::
    :header-rows: 1
 
    * - net
      - M7 straps over a slice
      - M6 pins
-     - landings per slice (run route-3)
+     - landings per slice (run ir-6)
    * - VDD
-     - 39
+     - 40
      - 41
-     - 1,599
+     - 1,640
    * - VSS
-     - 38
+     - 40
      - 42
-     - 1,596
+     - 1,680
 
 Power grid budget
 ~~~~~~~~~~~~~~~~~

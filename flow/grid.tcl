@@ -36,9 +36,33 @@ foreach strap $straps {
 }
 connect_layers core $strap_connects
 
+# local straps of the core grid at fixed offsets from each macro's west edge, one for each column of
+# macros, so that the macro grid lands the macros' pins on them as on the planned straps
+proc add_landing_straps {cells straps} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set core_x [expr {[[$block getCoreArea] xMin] / double($units)}]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $cells} {
+      lappend columns [expr {[[$inst getBBox] xMin] / double($units)}]
+    }
+  }
+  foreach west [lsort -real -unique $columns] {
+    foreach strap $straps {
+      lassign $strap layer width offset net
+      add_pdn_stripe -grid core -layer $layer -width $width -pitch 10.0 -offset [expr {$west + $offset - $core_x}] \
+        -number_of_straps 1 -nets $net
+    }
+  }
+}
+
 # macros join the straps that cross them
 foreach macro_grid $macro_grids {
-  lassign $macro_grid name cells connects
+  lassign $macro_grid name cells connects landing_straps
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo $macro_halo
   connect_layers $name $connects
+  if {[llength $landing_straps]} {
+    add_landing_straps $cells $landing_straps
+  }
 }

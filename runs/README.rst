@@ -280,7 +280,8 @@ SIGNOFF PASS), ``clock-balance-1.rst`` (the slice's wrapper tree balanced to
 its core tree, and the ECO's faster registers), ``tree-view-1.rst`` (the
 top's tree builder aimed at each slice's ``clk`` pin, not taken, with its
 change ``tree-view-1.patch``) and ``signoff-8.rst`` (the recorded whole runs
-of 279be42, both levels SIGNOFF PASS).
+of 279be42, both levels SIGNOFF PASS) and ``ir-6.rst`` (one bump array with the rails
+alternating, and the landing straps at the slice pin ends).
 
 Rows route-4 and route-5 are the flow's own timing of ``6_final`` from the
 working tree that landed as the commit given. The signoff-3 to signoff-5 rows

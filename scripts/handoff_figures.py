@@ -154,32 +154,44 @@ def supply(run, layouts, bumps):
     lines = caption(run, "the final layout of ``pcd_slice`` and the bump map") + \
         table(["slice pin", "layer", "straps across the die", "centres (y, um)", "pitch (um)"], rows) + [""]
 
+    # both rails share one array of pads, alternating along every row and column
+    every = [point for points in bumps["power"]["sources"].values() for point in points]
+    columns = clusters(sorted({point[1] for point in every}))
+    lines_y = clusters(sorted({point[2] for point in every}))
+    centres_x = [(column[0] + column[-1]) / 2 for column in columns]
+    centres_y = [(line[0] + line[-1]) / 2 for line in lines_y]
+    if len(columns) < 2 or len(lines_y) < 2:
+        raise Unparsed("bump map: the points form no array of pads")
+    pitch_x = (centres_x[-1] - centres_x[0]) / (len(columns) - 1)
+    pitch_y = (centres_y[-1] - centres_y[0]) / (len(lines_y) - 1)
+    owner = {}
     rows = []
     for net, points in sorted(bumps["power"]["sources"].items()):
         layers = sorted({point[0] for point in points})
-        columns = clusters(sorted({point[1] for point in points}))
-        lines_y = clusters(sorted({point[2] for point in points}))
         pads = {}
         for layer, x, y in points:
             key = (index_of(columns, x), index_of(lines_y, y))
             pads.setdefault(key, []).append((x, y))
-        centres_x = [(column[0] + column[-1]) / 2 for column in columns]
-        centres_y = [(line[0] + line[-1]) / 2 for line in lines_y]
+        for key in pads:
+            if key in owner:
+                raise Unparsed(f"bump map: the pad at column {key[0]}, row {key[1]} feeds two rails")
+            owner[key] = net
         straps = sorted({len({x for x, y in feeds}) for feeds in pads.values()})
         feeds = sorted({len(feeds) for feeds in pads.values()})
-        if len(pads) != len(columns) * len(lines_y) or len(columns) < 2 or len(lines_y) < 2:
-            raise Unparsed(f"bump map: the {net} points are not a full array of pads")
-        # a pad's straps need not stand symmetric under it, so the pitch is the mean over the array
-        pitch_x = (centres_x[-1] - centres_x[0]) / (len(columns) - 1)
-        pitch_y = (centres_y[-1] - centres_y[0]) / (len(lines_y) - 1)
-        rows.append([f"``{net}``", ", ".join(layers), f"{len(pads)} ({len(columns)} x {len(lines_y)})",
+        rows.append([f"``{net}``", ", ".join(layers), str(len(pads)),
                      f"{min(x for layer, x, y in points):g} to {max(x for layer, x, y in points):g}",
                      f"{min(y for layer, x, y in points):g} to {max(y for layer, x, y in points):g}",
-                     f"{pitch_x:.1f} x {pitch_y:.1f}",
                      " to ".join(str(count) for count in sorted({straps[0], straps[-1]})),
                      " to ".join(str(count) for count in sorted({feeds[0], feeds[-1]}))])
-    return lines + table(["rail", "strap layer", "pads (columns x rows)", "feed points in x (um)",
-                          "feed points in y (um)", "mean pitch (um)", "straps a pad", "feed points a pad"], rows)
+    if len(owner) != len(columns) * len(lines_y):
+        raise Unparsed("bump map: the pads are not a full array")
+    if any(owner.get((column + 1, row)) == net or owner.get((column, row + 1)) == net
+           for (column, row), net in owner.items()):
+        raise Unparsed("bump map: neighbouring pads of one rail")
+    return lines + table(["rail", "strap layer", "pads", "feed points in x (um)", "feed points in y (um)",
+                          "straps a pad", "feed points a pad"], rows) + [
+        "", f"The pads stand in {len(columns)} columns and {len(lines_y)} rows, "
+        f"at a mean pitch of {pitch_x:.1f} x {pitch_y:.1f} um, the rails alternating."]
 
 
 def clusters(values):

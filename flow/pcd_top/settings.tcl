@@ -44,8 +44,12 @@ set boundary_straps {M5 M7 M8 M9}
 # pdngen's default via arrays on V6 and V8 break the cut spacing
 set strap_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set supply_pin_layers {}
+# Sign-off feeds a slice's current into its supply pins at their ends, and a VSS pin ran 3.4 um
+# (west) and 5.7 um (east) on M6 to its first M7 landing. Local M7 straps along each column of slices
+# bring a landing of each net within 1.7 um of both ends: layer, width, offset from the slice's west
+# edge, net.
 set macro_grids {
-  {slice pcd_slice {{M6 M7 0.078}}}
+  {slice pcd_slice {{M6 M7 0.078}} {{M7 0.544 1.44 VSS} {M7 0.544 231.3 VSS} {M7 0.544 232.25 VDD}}}
 }
 set bump_pitch 50.0
 set bump_pad 16.0
