@@ -216,10 +216,10 @@ Ordering and shared resources
      - the builder is served; the parser holds its packed word and writes it
        in the next free cycle
    * - two streams waiting for the parser
-     - served in the order in which they asked; a tie goes to slot 0; a stream
-       in HDR holds the parser and builder until its header is read, its data
-       ends or a configuration packet reaches its buffer head, so the other
-       stream's next header waits that long
+     - served in the order in which they asked; a tie goes to the slot not
+       served last; a stream in HDR holds the parser and builder until its
+       header is read, its data ends or a configuration packet reaches its
+       buffer head, so the other stream's next header waits that long
    * - host beats of different streams
      - each beat goes to its own stream's buffer; streams do not wait on each
        other

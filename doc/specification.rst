@@ -131,12 +131,13 @@ Resets
      - 48 ``clk`` cycles with ``clk`` running, and at least four ``tck``
        cycles with ``tck`` running
      - every decoder register, buffer, FIFO and credit counter, the memory
-       BIST controller
+       BIST controller except the result of its last run
    * - ``tap_trst_n``
      - asynchronous
      - 3 ``tck`` cycles
      - TAP (to Test-Logic-Reset, IR = IDCODE) and, through ``wrstn``, every
-       wrapper serial port
+       wrapper serial port; asserted together with ``rst_n``, also the BIST
+       result
 
 The ``rst_n`` length covers the synchronizer, the top's reset register, the
 slice's local reset pipeline and four ``tck`` cycles, so that the ``tck``
@@ -529,14 +530,16 @@ units drop their work, credits stop, beats are held, and one TEST record (slot
 reset during a run ends it for good and sets the aborted bit, and a TAP reset
 does not restart the streams.
 
-The wrapper serial port sees the assertion and the release of ``rst_n``
-through a synchronizer, one to four ``tck`` cycles late. An update of the run
+The controller keeps the done and fail bits of its last finished run over a
+core reset and over a TAP reset, so a finished run reads its result whatever
+the moment of a later reset. It clears done when a run starts, and both only
+when ``rst_n`` and ``tap_trst_n`` are asserted together, as at power-up. The
+wrapper serial port sees the assertion and the release of ``rst_n`` through a
+synchronizer, one to four ``tck`` cycles late. An update of the run
 instruction while ``rst_n`` is asserted, or before the port sees its release,
-starts no run and sends no TEST record. While the port sees the core reset,
-such an update also sets the aborted bit, unless the port sees the release in
-the same ``tck`` cycle. The first update after that starts a run. A TAP reset
-clears the aborted bit, and afterwards done and the fail bits of a run that
-finished since the last core reset read again.
+starts no run, sends no TEST record and sets the aborted bit. The first update
+after that starts a run. A TAP reset clears the aborted bit, and afterwards
+the port reads done and the fail bits of the last finished run again.
 
 The controller drives chip enable, write enable, address, data and compare to
 the SRAM wrappers from registers, and a wrapper takes them in place of its
@@ -623,9 +626,14 @@ it states that reason. The routed slice at freeze holds 9,563 um2 of standard
 cells (9,787 um2 with the tap cells) and 16,503 um2 of SRAMs in a core of
 41,155 um2 (run signoff-2), which sets the outline at 63% utilization.
 
-One RTL change has been made since the freeze, at 55dbe8a: the lookup unit's
-block-type flags are declared with the category index packed, for the slice's
-rtl check, which read the unpacked form differently (run record
-``rtl-check``). The release build of run signoff-4 holds 9,574 um2 of
+Since the freeze, the lookup unit's block-type flags are declared with the
+category index packed, for the slice's rtl check, which read the unpacked form
+differently (at 55dbe8a, run record ``rtl-check``). Six repairs followed, each
+with a bench run that failed before it (``backlog`` and ``reset_timing``): the
+record queue's room for a literal that also reserves its copy, the limit of 63
+outstanding copies, the header offset of a header stop after metadata, the
+order of MALFORMED and TRUNCATED within one parser step, the host and lane port
+registers cleared as ``rst_n`` is asserted, and the BIST result kept over a
+core reset. The release build of run signoff-4 holds 9,574 um2 of
 standard cells and 16,503 um2 of SRAMs in a core of 41,751 um2 (63.0%).
 
