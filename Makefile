@@ -105,7 +105,7 @@ $(SLICE)/pcd_slice_tt.lib $(SLICE)/pcd_slice_ff.lib: $(SLICE)/pcd_slice_%.lib: $
 LATE_COMMON := flow/reports.tcl tools/layout_hooks.tcl $(LAYOUT_COMMON)
 define layout_late
 $(2)/cts.stamp: $(2)/3_place.odb $(3) FORCE
-	@$$(call stamp,$(2)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/grid.tcl flow/row_end_straps.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc $(LATE_COMMON) $(3))
+	@$$(call stamp,$(2)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_reach.tcl flow/grid.tcl flow/row_end_straps.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc $(LATE_COMMON) $(3))
 
 $(2)/4_cts.odb: $(2)/cts.stamp
 	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) $$(ROUTE) flow/cts.tcl > $(2)/cts.log 2>&1

@@ -28,6 +28,9 @@ build_clock_tree $clock_buffers $clock_root $clock_skew
 if {[info exists clock_balance]} {
   source flow/clock_balance.tcl
 }
+if {[info exists clock_reach]} {
+  source flow/clock_reach.tcl
+}
 estimate_parasitics -placement
 report_stage cts_tree
 
