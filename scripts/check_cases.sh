@@ -40,20 +40,21 @@ expect() {
   echo "PASS $name: exit $got"
 }
 
+# the cases are judged against rows of their own, so that they keep their meaning as signoff/pending changes
 slack() {
   expect "$1" "$2" python3 scripts/check_slack.py pcd_top "$cases/$1/6_final_summary.rpt" "$cases/$1/6_final_paths.rpt" \
-    signoff/pending
+    "$cases/pending"
 }
 slack slack_met 0
 slack slack_worse 1
 slack slack_end 1
 
 # a bad flat case is the control's reports with its own in their place
-expect flat_met 0 python3 scripts/check_flat.py "$cases/flat_met" signoff/pending
+expect flat_met 0 python3 scripts/check_flat.py "$cases/flat_met" "$cases/pending"
 for name in flat_hold flat_end; do
   mkdir -p "$out/$name"
   cp "$cases"/flat_met/*.rpt "$cases"/flat_met/*.log "$out/$name"/ && cp "$cases/$name"/*.rpt "$out/$name"/ || failed=1
-  expect "$name" 1 python3 scripts/check_flat.py "$out/$name" signoff/pending
+  expect "$name" 1 python3 scripts/check_flat.py "$out/$name" "$cases/pending"
 done
 
 [ "$failed" -eq 0 ]
