@@ -141,6 +141,8 @@ if {[info exists unpad_setup]} {
   # the pads keep only pad_setup at their inputs, so ends that they left tight get a faster register
   # too, where no pad follows to mend its output paths
   faster_setup_registers $unpad_setup $hold_margin $hold_margin
+  # ends that no pad could mend take the register variant that needs the least hold
+  hold_registers $hold_margin $setup_guard $hold_margin
 }
 detailed_placement
 global_route -end_incremental

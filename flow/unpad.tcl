@@ -174,3 +174,53 @@ proc register_worst {delay pins} {
   }
   return $worst
 }
+
+# A scan register's hold time differs between its sizes and flavours by several ps (SDFHx4 needs the
+# least), so a register whose input misses hold where no pad fits takes the variant of its family with
+# the most hold at its inputs that keeps setup_floor of setup at its inputs and outputs, or what these
+# had where it was less, and leaves its output paths out_hold_floor of hold, or what they had.
+proc hold_registers {hold_margin setup_floor out_hold_floor} {
+  set changed {}
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    lappend ends [get_full_name $end]
+  }
+  foreach end [lsort -unique $ends] {
+    set inst [get_cells -of_objects [get_pins $end]]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    if {![regexp {^SDFHx[1-4](_ASAP7_75t_)(R|L|SL)$} $master]} continue
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    set input_setup [register_worst max $inputs]
+    set output_setup [register_worst max $outputs]
+    set output_hold [register_worst min $outputs]
+    set best $master
+    set best_hold [register_worst min $inputs]
+    foreach size {1 2 3 4} {
+      foreach flavour {R L SL} {
+        set candidate SDFHx${size}_ASAP7_75t_$flavour
+        if {$candidate eq $master || ![llength [get_lib_cells -quiet */$candidate]]} continue
+        replace_cell $inst $candidate
+        set hold [register_worst min $inputs]
+        set setup [register_worst max $inputs]
+        set out_setup [register_worst max $outputs]
+        set out_hold [register_worst min $outputs]
+        if {$hold > $best_hold
+            && $setup >= min($setup_floor, $input_setup)
+            && ($out_setup eq "" || $out_setup >= min($setup_floor, $output_setup))
+            && ($out_hold eq "" || $out_hold >= min($out_hold_floor, $output_hold))} {
+          set best $candidate
+          set best_hold $hold
+        }
+      }
+    }
+    replace_cell $inst $best
+    if {$best ne $master} {
+      lappend changed [get_name $inst]
+      puts "hold register: [get_name $inst] $master made $best, hold at $end [format %.2f $best_hold] ps"
+    }
+  }
+  return $changed
+}
