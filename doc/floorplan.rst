@@ -549,7 +549,9 @@ Scan
 ----
 
 Muxed-D flops (``SDFHx1`` to ``SDFHx3``) replace the plain ones after the floorplan. The stages of
-every ``pcd_sync`` instance, the TAP's registers and the wrapper serial port's registers stay plain.
+every ``pcd_sync`` instance, the TAP's registers, the wrapper serial port's registers and the top's
+host and lane port registers (``s_axis_tready``, ``s_axis_credit``, ``sym_valid``), which ``rst_n``
+clears asynchronously, stay plain.
 After a first global placement each level's scan flops are split west to east into two chains of equal
 length, and each chain runs up and down stripes of equal count from its head stub
 (``u_chain_head0``, ``u_chain_head1``) to its tail stub (``u_chain_tail0``, ``u_chain_tail1``).
@@ -562,13 +564,13 @@ length, and each chain runs up and down stripes of equal count from its head stu
      - chain 1
      - kept plain
    * - slice (measured)
-     - 5,745
-     - 5,746
-     - 70
+     - 5,747
+     - 5,747
+     - 77
    * - top (measured)
-     - 1,399
-     - 1,399
-     - 53
+     - 1,389
+     - 1,390
+     - 72
 
 Checks
 ------

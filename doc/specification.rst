@@ -559,8 +559,9 @@ element counter outside a run.
 Scan uses muxed-D flops, swapped in after the floorplan and stitched by
 location after global placement. Each slice has two chains to its own ports,
 and the top has two, so a chain never crosses a level. Every clock gate takes
-``scan_en`` on its test enable. Synchronizer stages and the TAP and wrapper
-registers stay out of the chains.
+``scan_en`` on its test enable. Synchronizer stages, the TAP and wrapper
+registers, and the host and lane port registers that ``rst_n`` clears
+asynchronously stay out of the chains.
 
 Clock tree and power
 --------------------
