@@ -176,13 +176,14 @@ proc register_worst {delay pins} {
 }
 
 # A scan register's hold time differs between its sizes and flavours by several ps (SDFHx4 needs the
-# least), so a register whose input misses hold where no pad fits takes the variant of its family with
-# the most hold at its inputs that keeps setup_floor of setup at its inputs and outputs, or what these
-# had where it was less, and leaves its output paths out_hold_floor of hold, or what they had.
+# least), so a register whose inputs keep less than hold_margin of hold where no pad fits takes the
+# variant of its family with the most hold at its inputs that keeps setup_floor of setup at its inputs
+# and outputs, or what these had where it was less, and leaves its output paths out_hold_floor of hold,
+# or what they had.
 proc hold_registers {hold_margin setup_floor out_hold_floor} {
   set changed {}
   set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set end [get_property $path endpoint]
     if {[get_property $end is_port]} continue
     lappend ends [get_full_name $end]
