@@ -246,6 +246,26 @@ the router's markers after detailed routing.
      - 1 (with free tracks)
      - 0
      - 258,754 (82%)
+   * - signoff-9
+     - 421add5
+     - slice
+     - one ECO of every mode
+     - +0.8
+     - 0
+     - +9.9 (FF)
+     - 405 (all with free tracks)
+     - 0
+     - 26,302 (63%)
+   * - signoff-9
+     - 421add5
+     - top
+     - one ECO of every mode
+     - +9.2
+     - 0
+     - +3.9 (FF), +3.2 (FF, shift)
+     - 1 (with free tracks)
+     - 0
+     - 258,701 (82%)
 
 The route-1 rows are from ``make ci`` on a clean clone of 0ae3908, which gave
 the same figures as the run that the record describes.
@@ -280,8 +300,10 @@ SIGNOFF PASS), ``clock-balance-1.rst`` (the slice's wrapper tree balanced to
 its core tree, and the ECO's faster registers), ``tree-view-1.rst`` (the
 top's tree builder aimed at each slice's ``clk`` pin, not taken, with its
 change ``tree-view-1.patch``) and ``signoff-8.rst`` (the recorded whole runs
-of 279be42, both levels SIGNOFF PASS) and ``ir-6.rst`` (one bump array with the rails
-alternating, and the landing straps at the slice pin ends).
+of 279be42, both levels SIGNOFF PASS), ``ir-6.rst`` (one bump array with the rails
+alternating, and the landing straps at the slice pin ends) and ``signoff-9.rst`` (the
+recorded whole runs of 421add5, both levels SIGNOFF PASS, with the clock-reach buffers and the
+ECO's hold registers that its scratch build called for).
 
 Rows route-4 and route-5 are the flow's own timing of ``6_final`` from the
 working tree that landed as the commit given. The signoff-3 to signoff-5 rows
@@ -293,4 +315,6 @@ final layouts were byte for byte those of the scratch runs ir-5 and unpad-1.
 The signoff-8 rows are the flow's figures of the clean checkout of 279be42,
 whose final layouts were byte for byte those of trial clock-balance-1 with
 its last ECO; the top's flow read -0.38 ps of setup at SS where sign-off read
-+0.38 ps on the same layout.
++0.38 ps on the same layout. The signoff-9 rows are the flow's figures of the
+clean checkout of 421add5, whose final layouts were byte for byte those of the
+scratch build that its record describes.
