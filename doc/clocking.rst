@@ -202,11 +202,17 @@ put one slice's pins 24.0 ps apart at FF and 28.2 ps at SS.
      - 1.0 to 8.0
      - 121.53
      - 42.99
+   * - signoff-9 (421add5)
+     - 4.5 to 24.1
+     - 4.9 to 19.6
+     - 90.90
+     - 35.79
 
 Flat timing judges the balance and the hold into each slice's wrapper on the final layouts. In run
-signoff-8 both are met; flat hold in shift at FF misses by 0.05 ps on one top port path
-(``sym_ready[2]`` to ``g_lane[2].u_lane_fifo.count[1]``), which the top's own sign-off timing reads
-at +0.09 ps, and stands as a listed miss.
+signoff-9 the hold into every wrapper and flat hold in every mode are met, and the balance misses
+20 ps at SS on two slices (24.1 ps on ``g_slice[4]``), which stands as a listed miss. The slice's
+tree stage adds the clock-reach buffers after the wrapper tree's balance, so the balance, 2.5 ps at
+the tree stage, did not see them.
 
 Clock slew
 ----------
