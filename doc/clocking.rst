@@ -211,8 +211,9 @@ put one slice's pins 24.0 ps apart at FF and 28.2 ps at SS.
 Flat timing judges the balance and the hold into each slice's wrapper on the final layouts. In run
 signoff-9 the hold into every wrapper and flat hold in every mode are met, and the balance misses
 20 ps at SS on two slices (24.1 ps on ``g_slice[4]``), which stands as a listed miss. The slice's
-tree stage adds the clock-reach buffers after the wrapper tree's balance, so the balance, 2.5 ps at
-the tree stage, did not see them.
+clock-reach buffers make their registers later, so the top brings ``clk`` to each slice's pin
+earlier. Moving the far pins onto the nearest leaf instead met the balance in flat timing (run
+clock-reach-1), which no sign-off run has judged yet.
 
 Clock slew
 ----------

@@ -303,7 +303,9 @@ change ``tree-view-1.patch``) and ``signoff-8.rst`` (the recorded whole runs
 of 279be42, both levels SIGNOFF PASS), ``ir-6.rst`` (one bump array with the rails
 alternating, and the landing straps at the slice pin ends) and ``signoff-9.rst`` (the
 recorded whole runs of 421add5, both levels SIGNOFF PASS, with the clock-reach buffers and the
-ECO's hold registers that its scratch build called for).
+ECO's hold registers that its scratch build called for) and ``clock-reach-1.rst`` (far clock pins
+moved to the nearest leaf against the shift balance, with its change ``clock-reach-1.patch``, not taken
+into the flow).
 
 Rows route-4 and route-5 are the flow's own timing of ``6_final`` from the
 working tree that landed as the commit given. The signoff-3 to signoff-5 rows

@@ -175,9 +175,9 @@ the shift balance, so ``make signoff`` exited 1; every other own check passed.
 The shift balance had been met in signoff-8 (-1.1 to 10.7 ps at SS). The slice's tree stage
 balanced its wrapper tree to its core tree within 2.5 ps at SS (nine buffers at the ``wrck``
 root, against eight in signoff-8, for a gap of 128.9 ps before the chain), and then added the
-clock-reach buffers on 14 far core clock pins, which that balance did not see. Whether they account
-for the whole miss was not measured. The miss stands in ``signoff/pending`` as ``shift_balance``;
-no attempt on it has been run. ``flat_hold`` and ``pcd_top_slack`` are met and stay out of the file.
+clock-reach buffers on 14 far core clock pins, which that balance did not see and which make those
+registers later than the rest; run clock-reach-1 later showed the balance met without them. The miss stands in ``signoff/pending`` as ``shift_balance``;
+run clock-reach-1 is the first attempt on it. ``flat_hold`` and ``pcd_top_slack`` are met and stay out of the file.
 The skew of ``clk`` across the hierarchy rose from 27.6 ps (signoff-8) to 72.4 ps at SS, within its
 120 ps; the clock-reach buffers, which make their 14 pins in each slice later than the rest, are the
 likely cause, which was not analysed further.
