@@ -94,7 +94,8 @@ set hold_margin 8
 # (clk) within 10 ps at SS and FF, so that the top, which balances registers through the view, reaches
 # the two pins together (Clocking, Shift)
 set clock_balance {tck clk wrck BUFx2_ASAP7_75t_SL 10}
-# a clock pin farther than this from its driver (um) gets a buffer beside it
+# a clock pin farther than this from its driver (um) moves to the nearest leaf of its tree, or gets a
+# buffer beside it where no leaf lies within this reach
 set clock_reach {30.0 BUFx4_ASAP7_75t_SL}
 # ends that repair leaves short of hold get a buffer each where setup has this much to spare
 set hold_pad_cell BUFx2_ASAP7_75t_R
