@@ -266,6 +266,26 @@ the router's markers after detailed routing.
      - 1 (with free tracks)
      - 0
      - 258,701 (82%)
+   * - signoff-10
+     - 871c480
+     - slice
+     - one ECO of every mode
+     - +1.7
+     - 0
+     - +10.1 (FF)
+     - 366 (all with free tracks)
+     - 0
+     - 26,255 (63%)
+   * - signoff-10
+     - 871c480
+     - top
+     - one ECO of every mode
+     - +9.1
+     - 0
+     - +6.0 (FF), +1.2 (FF, shift)
+     - 1 (with free tracks)
+     - 0
+     - 258,792 (82%)
 
 The route-1 rows are from ``make ci`` on a clean clone of 0ae3908, which gave
 the same figures as the run that the record describes.
@@ -304,8 +324,9 @@ of 279be42, both levels SIGNOFF PASS), ``ir-6.rst`` (one bump array with the rai
 alternating, and the landing straps at the slice pin ends) and ``signoff-9.rst`` (the
 recorded whole runs of 421add5, both levels SIGNOFF PASS, with the clock-reach buffers and the
 ECO's hold registers that its scratch build called for) and ``clock-reach-1.rst`` (far clock pins
-moved to the nearest leaf against the shift balance, with its change ``clock-reach-1.patch``, not taken
-into the flow).
+moved to the nearest leaf against the shift balance, with its change ``clock-reach-1.patch``, which
+871c480 takes into the flow), ``signoff-10.rst`` (the recorded whole runs of 871c480, both levels
+SIGNOFF PASS and every own check passed).
 
 Rows route-4 and route-5 are the flow's own timing of ``6_final`` from the
 working tree that landed as the commit given. The signoff-3 to signoff-5 rows
@@ -319,4 +340,6 @@ whose final layouts were byte for byte those of trial clock-balance-1 with
 its last ECO; the top's flow read -0.38 ps of setup at SS where sign-off read
 +0.38 ps on the same layout. The signoff-9 rows are the flow's figures of the
 clean checkout of 421add5, whose final layouts were byte for byte those of the
-scratch build that its record describes.
+scratch build that its record describes. The signoff-10 rows are the flow's figures of the clean
+checkout of 871c480, whose final layouts were byte for byte those of trial
+clock-reach-1.

@@ -51,5 +51,6 @@ synchronizer stage 30.1 um from its driver).
 
 The balance is met on every slice at both corners, and the skew falls by a third. The mbist mode's
 flat timing was not run to the end, and the sign-off command did not run on these layouts: its
-slack, clock and IR checks, and the top's thin ``sym_ready`` ends, are unjudged. The change is to
-be taken into the flow with a whole run.
+slack, clock and IR checks, and the top's thin ``sym_ready`` ends, are unjudged by this trial. The
+change was then taken into the flow (871c480) and judged by the whole runs of signoff-10, whose
+final layouts are byte for byte those of this trial.
