@@ -28,6 +28,17 @@ its registers. The top's tree builder counts that delay, so the top's registers 
 slices' registers rather than to the slices' clock pins. Each slice is thus reached about 200 ps
 before the top's registers at SS.
 
+The tree builder can hang a register on a leaf buffer far from it, whose edge then reaches its clock
+pin slowly (88 ps of slew at TT on one table bank's BIST register in the scratch build before run
+signoff-9). The slice's tree stage therefore moves each register clock pin farther than 30 um from
+its driver onto the nearest leaf net of the same tree, and gives it a ``BUFx4_ASAP7_75t_SL`` beside
+it only where no leaf of its tree lies within 30 um (``clock_reach`` in the slice's settings). In run
+signoff-10 it moved 13 pins onto leaves 1.8 to 12.3 um away and buffered one, a ``wrck``
+synchronizer stage 30.1 um from its driver. An earlier form of the step buffered every such pin
+(run signoff-9); those buffers made their registers later after the wrapper tree had been balanced
+to the core tree, which put the slice's two clock pins up to 24.1 ps apart in flat timing (section
+Shift).
+
 The lane FIFOs are held in a region during placement only. Clock and repair buffers join no
 placement group, so the legalizer kept them out of the region and strung the FIFOs' leaf nets and
 hold buffers from its edge (up to 144 ps of slew at a register and 83 ps of skew in one trial). The
@@ -207,13 +218,20 @@ put one slice's pins 24.0 ps apart at FF and 28.2 ps at SS.
      - 4.9 to 19.6
      - 90.90
      - 35.79
+   * - clock-reach-1, and signoff-10 (871c480)
+     - -15.7 to 3.9
+     - -11.7 to 6.7
+     - 120.32
+     - 48.84
 
 Flat timing judges the balance and the hold into each slice's wrapper on the final layouts. In run
-signoff-9 the hold into every wrapper and flat hold in every mode are met, and the balance misses
-20 ps at SS on two slices (24.1 ps on ``g_slice[4]``), which stands as a listed miss. The slice's
-clock-reach buffers make their registers later, so the top brings ``clk`` to each slice's pin
-earlier. Moving the far pins onto the nearest leaf instead met the balance in flat timing (run
-clock-reach-1), which no sign-off run has judged yet.
+signoff-10 the balance is met on every slice at both corners, and the hold into every wrapper and
+flat hold in every mode are met. In run signoff-9 the balance missed 20 ps at SS on two slices
+(24.1 ps on ``g_slice[4]``): the slice's tree stage then gave each far clock pin a buffer of its own
+after balancing the wrapper tree to the core tree, which made those registers later, so the top
+brought ``clk`` to each slice's pin earlier. Moving the far pins onto the nearest leaf instead (run
+clock-reach-1, taken into the flow for signoff-10) met the balance and took the skew of ``clk``
+across the hierarchy from 72.4 to 47.4 ps at SS.
 
 Clock slew
 ----------

@@ -253,10 +253,12 @@ both levels passed.
        at FF. Two earlier approaches are in the run records: a balance step
        after the top's tree (shift-balance-1 to shift-balance-3, route-6)
        and a copy of the views for the top's tree builder (tree-view-1).
-       In run signoff-9 the balance misses at SS on two slices (24.1 ps on
+       In run signoff-9 the balance missed at SS on two slices (24.1 ps on
        ``g_slice[4]``), after the slice's tree stage gained its clock-reach
-       buffers behind the balance, and stands as a listed miss; hold into
-       each wrapper is met there (+90.90 ps at SS, +35.79 ps at FF).
+       buffers behind the balance. The tree stage now moves those far clock
+       pins onto the nearest leaf (run clock-reach-1), and in run signoff-10
+       the arrivals lie -15.7 to 3.9 ps apart at SS and -11.7 to 6.7 ps at
+       FF, with hold into each wrapper +120.32 ps at SS and +48.84 ps at FF.
    * - DR-20
      - Neither level's IR run counts the stretch of each slice's M6 supply
        pins between the top's M7 landings, so the sum of the two levels can
