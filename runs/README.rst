@@ -326,7 +326,8 @@ recorded whole runs of 421add5, both levels SIGNOFF PASS, with the clock-reach b
 ECO's hold registers that its scratch build called for) and ``clock-reach-1.rst`` (far clock pins
 moved to the nearest leaf against the shift balance, with its change ``clock-reach-1.patch``, which
 871c480 takes into the flow), ``signoff-10.rst`` (the recorded whole runs of 871c480, both levels
-SIGNOFF PASS and every own check passed).
+SIGNOFF PASS and every own check passed) and ``signoff-11.rst`` (the release runs and the hand-off on
+that build, both levels SIGNOFF PASS).
 
 Rows route-4 and route-5 are the flow's own timing of ``6_final`` from the
 working tree that landed as the commit given. The signoff-3 to signoff-5 rows
