@@ -59,6 +59,7 @@ module pcd_lookup
 
   localparam int QDEPTH = 4;
   localparam logic [5:0] COUNT_TOP = 6'd63;
+  localparam int DROP_W = 16;
 
   // stream states
   localparam logic [2:0] S_IDLE      = 3'd0;
@@ -229,7 +230,8 @@ module pcd_lookup
   logic [7:0]  stop_reason_q [2];
   logic [2:0]  stop_index_q  [2];
   logic        stop_pulse_q  [2];
-  logic [2:0]  drop_count_q  [2];
+  logic [DROP_W-1:0] drop_count_q [2];
+  logic        drop_any_q    [2];
   logic        test_q;
   logic        test_record_q;
 
@@ -965,6 +967,9 @@ module pcd_lookup
   logic        sg_grant   [2];
   logic [46:0] sg_rec     [2];
   logic        sg_drop    [2];
+  logic        drop_inc   [2];
+  logic        drop_dec   [2];
+  logic [DROP_W-1:0] drop_next [2];
   logic        bypass;
   logic        qsel;
   logic        q_any;
@@ -998,11 +1003,16 @@ module pcd_lookup
       end else if (((state_q[s] == S_IDLE) || (state_q[s] == S_STOPPED)) && cfg_pending[s] && cfg_bad[s] && !bist_active) begin
         sg_want[s] = 1'b1;
         sg_rec[s] = {KIND_STATUS, ST_CONFIG_ERROR, 32'd0, cfg_opcode[s]};
-      end else if ((drop_count_q[s] != 3'd0) && (state_q[s] != S_STOP_EMIT) && (state_q[s] != S_TEST)) begin
+      end else if (drop_any_q[s] && (state_q[s] != S_STOP_EMIT) && (state_q[s] != S_TEST)) begin
         sg_want[s] = 1'b1;
         sg_drop[s] = 1'b1;
       end
       sg_grant[s] = sg_want[s] && room_s[s] && !d_wr[s] && !step_qwr[s] && !step_res[s];
+      // drops waiting for their DROPPED records: a drop and a grant in one cycle leave the count
+      // as it was, and a drop at the top is counted only if a grant makes room in that cycle
+      drop_dec[s] = sg_grant[s] && sg_drop[s];
+      drop_inc[s] = beat_dropped[s] && !test_q && ((drop_count_q[s] != {DROP_W{1'b1}}) || drop_dec[s]);
+      drop_next[s] = drop_count_q[s] + DROP_W'(drop_inc[s]) - DROP_W'(drop_dec[s]);
     end
   end
 
@@ -1062,7 +1072,8 @@ module pcd_lookup
         stop_reason_q[s] <= 8'd0;
         stop_index_q[s] <= 3'd0;
         stop_pulse_q[s] <= 1'b0;
-        drop_count_q[s] <= 3'd0;
+        drop_count_q[s] <= '0;
+        drop_any_q[s] <= 1'b0;
         saved_pos_q[s] <= 32'd0;
         saved_bytes_q[s] <= 32'd0;
         for (int i = 0; i < 4; i++) begin
@@ -1078,11 +1089,8 @@ module pcd_lookup
       end
       for (int s = 0; s < 2; s++) begin
         stop_pulse_q[s] <= stop_now[s] && !hstop_now[s];
-        if (beat_dropped[s] && !test_q && (drop_count_q[s] != 3'd7)) begin
-          drop_count_q[s] <= drop_count_q[s] + 3'd1;
-        end else if (sg_grant[s] && sg_drop[s]) begin
-          drop_count_q[s] <= drop_count_q[s] - 3'd1;
-        end
+        drop_count_q[s] <= drop_next[s];
+        drop_any_q[s] <= (drop_next[s] != '0);
         if (test_start) begin
           state_q[s] <= S_TEST;
         end else if (open_now[s]) begin
