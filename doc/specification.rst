@@ -137,7 +137,7 @@ Resets
      - 3 ``tck`` cycles
      - TAP (to Test-Logic-Reset, IR = IDCODE) and, through ``wrstn``, every
        wrapper serial port; asserted together with ``rst_n``, also the BIST
-       result
+       result, as is the TAP in Test-Logic-Reset during ``rst_n``
 
 The ``rst_n`` length covers the synchronizer, the top's reset register, the
 slice's local reset pipeline and four ``tck`` cycles, so that the ``tck``
@@ -533,7 +533,8 @@ does not restart the streams.
 The controller keeps the done and fail bits of its last finished run over a
 core reset and over a TAP reset, so a finished run reads its result whatever
 the moment of a later reset. It clears done when a run starts, and both only
-when ``rst_n`` and ``tap_trst_n`` are asserted together, as at power-up. The
+when ``rst_n`` is asserted while the wrapper serial ports are in reset
+(``tap_trst_n`` asserted or the TAP in Test-Logic-Reset), as at power-up. The
 wrapper serial port sees the assertion and the release of ``rst_n`` through a
 synchronizer, one to four ``tck`` cycles late. An update of the run
 instruction while ``rst_n`` is asserted, or before the port sees its release,

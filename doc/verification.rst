@@ -771,13 +771,3 @@ all timing, the behaviour during and after a reset and the DROPPED position are 
 to the testbench. A DICTIONARY stop inside a stream from the ``brotli`` package is
 accepted when the output up to it matches, so a fault that ends in a false dictionary
 reference inside those two inputs would pass ``check_model.py``.
-
-On the present RTL ``backlog`` and ``reset_timing`` fail, and each of their parts fails
-when run on its own. The lane streams get a copy record where the first literal of a
-command is due (stream 1, record 14). With 64 or more copies outstanding the literal
-leaves before the last copy's return, and with 63 it waits. Every stop stream gives
-the wrong STOP record, with the offset of the first metadata header (or 0) after
-metadata and TRUNCATED for MALFORMED at the end of the data, except the simple code
-whose second symbol repeats the first. In ``reset_timing`` the three ports are still
-active before the first edge of the reset, and a core reset just after the end of
-memory BIST leaves done 1 without the fail bits.
