@@ -174,7 +174,9 @@ pulse on ``s_axis_credit[s]`` returns one credit for stream ``s``. The host
 sends a beat (data or configuration) only against a credit it holds, so the
 top never holds the bus for one stream and ``s_axis_tready`` falls only in
 reset. A beat that arrives while its buffer is full is dropped and reported by
-a DROPPED record.
+a DROPPED record. Up to 65,535 drops of a stream can wait for their DROPPED
+records (while the lane is stalled, for example), and a drop beyond that is not
+reported.
 
 Data beats carry the compressed stream in byte order. Bytes are valid where
 ``s_axis_tkeep`` is set, contiguously from byte 0, and bit 0 of byte 0 is the
