@@ -144,7 +144,7 @@ entries, in the width of one entry, and every further line holds one entry.
      - ``stream[7:0]``, ``first[23:0]``, ``last[31:0]``
    * - ``drop.hex``
      - 32 bits, 8 digits
-     - ``beat[31:0]``
+     - ``kind[3:0]``, ``count[11:0]``, ``beat[15:0]``
 
 Beats are in the order in which the host sends them. Byte 0 of a beat is
 ``data[7:0]`` and holds the first stream bits. A beat whose ``tid`` names no stream is
@@ -177,18 +177,56 @@ command lookups have finished.
 ``literals.hex`` (workload) gives in the same form the range of each stream's run of
 literals, over which ``literal_cycles`` is measured.
 
-``drop.hex`` (stalls) names configuration packets by their index in ``beats.hex``,
-counted from 0 after the count line. From the cycle in which it sends a named packet,
-the testbench holds ``sym_ready`` low on that stream's lane and goes on sending the
-stream's beats against credits. Once the stream holds no credit and none has come back
-for 64 cycles, it sends a copy of the stream's next beat without a credit, then
-releases ``sym_ready`` and sends the beat itself when a credit returns. The uncredited
-copy must be dropped. The stream after a named packet carries enough short literal
-codes that its buffer fills while the lane is stalled. Its DROPPED record stands in
-``records.hex`` after the records decoded from the stream's first four data beats,
-but its true place depends on timing, so the testbench matches a DROPPED record
-against the first DROPPED record still expected for its stream, wherever it stands,
-and checks that exactly one arrives for each entry.
+``drop.hex`` (stalls) names beats by their index in ``beats.hex``, counted from 0 after
+the count line. Each entry gives its kind and the number of beats that must be dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - named beat
+     - count
+     - testbench
+   * - 0
+     - configuration packet
+     - 1
+     - From the cycle in which it sends the packet, it holds ``sym_ready`` low on the
+       stream's lane and goes on sending the stream's beats against credits. Once the
+       stream holds no credit and none has come back for 64 cycles, it sends a copy of
+       the stream's next beat without a credit, then releases ``sym_ready`` and sends
+       the beat itself when a credit returns.
+   * - 1
+     - data beat holding the first byte of a stream, without ``tlast``
+     - 0
+     - It sends no further beat of the stream until the bursts of its slot-mate are
+       over, so the stream holds the slice's parser in its first header.
+   * - 2
+     - configuration packet of the slot-mate of the held stream
+     - burst length
+     - It sends copies of the stream's next beat without credits, one a cycle, with the
+       lane ready.
+   * - 3
+     - as kind 2
+     - burst length
+     - As kind 2, with ``sym_ready`` held low from 16 cycles before the burst until
+       1,000 cycles after the stall began.
+
+The stream after a kind 0 packet carries enough short literal codes that its buffer
+fills while the lane is stalled. The slot-mate of a held stream gets its packet once
+the held stream holds all its credits and none has come back for 64 cycles. Its
+bursts follow in file order once it holds no credit and none has come back for 300
+cycles. Its lane is ready from the start of the run to the end of the last burst,
+except during a kind 3 burst. A burst is judged once the lane is ready again and no
+DROPPED record of the stream has come for 100 cycles, and the DROPPED records since
+the burst began must equal its length. The testbench prints each burst's count and
+fails after the last burst if any count differs, so that one run shows them all. The
+held stream then goes on, and both streams must decode to the end.
+
+A kind 0 entry's DROPPED record stands in ``records.hex`` after the records decoded
+from the stream's first four data beats, and a burst's records stand ahead of every
+record of the slot-mate's stream. Their true place depends on timing, so the testbench
+matches a DROPPED record against the first DROPPED record still expected for its
+stream, wherever it stands, and checks that exactly one arrives for each dropped beat.
 
 A run reads ``tests/cases/RUN`` unless ``+case=NAME`` names another folder, as
 ``reset_timing`` reads ``resets``. With ``+ram_stuck_cell`` the model of every
@@ -305,12 +343,16 @@ opened with its own OPEN packet. The sizes below are those of the committed file
      - 483
      - 5,881
    * - ``stalls``
-     - Ordinary streams on every stream, then on stream 5 a 900-literal stream of
-       short codes named in ``drop.hex``. The testbench adds ``sym_ready`` stalls and
-       the uncredited beat. A data beat with tid 12 and an OPEN with tid 15 stand in
-       the host stream.
-     - 78
-     - 2,171
+     - Stream 7 opens with one byte of a 180-byte stream and holds the parser of
+       slice 3, while stream 6 fills its buffer from a 359-byte stream and takes
+       bursts of 2, 3 and 11 uncredited beats with its lane ready and one of 36 with
+       its lane stalled. Every stream carries an ordinary stream, streams 6 and 7
+       after these, and stream 5 then a 900-literal stream of short codes named in
+       ``drop.hex``. The testbench adds ``sym_ready`` stalls, outside slice 3 until
+       the bursts are over, and the uncredited beats. A data beat with tid 12 and an
+       OPEN with tid 15 stand in the host stream.
+     - 99
+     - 2,757
    * - ``resets``
      - Short ordinary streams, one a stream.
      - 44

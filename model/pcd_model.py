@@ -43,6 +43,12 @@ REASON_NAMES = {
 
 OP_OPEN = 0x01
 
+# kinds of drop.hex entries
+DROP_STALL = 0
+DROP_HOLD = 1
+DROP_BURST = 2
+DROP_STALLED = 3
+
 # RFC 7932, section 5
 INSERT_BASE = (0, 1, 2, 3, 4, 5, 6, 8, 10, 14, 18, 26, 34, 50, 66, 98, 130, 194,
                322, 578, 1090, 2114, 6210, 22594)
@@ -745,6 +751,24 @@ def nominal_drop(beats, open_index, data_beats_before=4):
     raise ValueError(f"stream {stream} has too few beats after beat {open_index}")
 
 
+def drop_word(kind, count, beat):
+    return kind << 28 | count << 16 | beat
+
+
+def drop_places(beats, words):
+    """Beat indexes before which the DROPPED records of drop.hex entries are placed."""
+    drops = []
+    for word in words:
+        kind = word >> 28
+        count = word >> 16 & 0xFFF
+        beat = word & 0xFFFF
+        if kind == DROP_STALL:
+            drops += [nominal_drop(beats, beat)] * count
+        elif kind in (DROP_BURST, DROP_STALLED):
+            drops += [nominal_drop(beats, beat, 0)] * count
+    return drops
+
+
 def write_hex(path, width, words):
     digits = (width + 3) // 4
     with open(path, "w") as handle:
@@ -789,7 +813,7 @@ def main(argv):
     drops = []
     drop_path = os.path.join(argv[1], "drop.hex")
     if os.path.exists(drop_path):
-        drops = [nominal_drop(beats, entry) for entry in read_hex(drop_path)]
+        drops = drop_places(beats, read_hex(drop_path))
     per_stream = top_records(beats, drops=drops)
     for stream in sorted(per_stream):
         for index, record in enumerate(per_stream[stream]):

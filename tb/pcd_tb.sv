@@ -24,6 +24,10 @@ module pcd_tb;
   localparam int WIR_BITS      = 3;
   localparam int STALL_LIMIT   = 20000;
   localparam int DROP_QUIET    = 64;
+  localparam int FILL_QUIET    = 300;
+  localparam int BURST_LEAD    = 16;
+  localparam int BURST_STALL   = 1000;
+  localparam int BURST_SETTLE  = 100;
   localparam int LOOP_MIN_WAIT = 24;
   localparam int SCAN_LIMIT    = 16384;
   localparam int START_FIRST   = 4;
@@ -73,6 +77,12 @@ module pcd_tb;
   // drop protocol phases
   localparam int DROP_NONE = 0;
   localparam int DROP_HOLD = 1;
+
+  // drop.hex entry kinds
+  localparam int ENTRY_STALL   = 0;
+  localparam int ENTRY_HOLD    = 1;
+  localparam int ENTRY_BURST   = 2;
+  localparam int ENTRY_STALLED = 3;
 
   typedef struct packed {
     longint      due;
@@ -168,6 +178,12 @@ module pcd_tb;
   bit           loop_mark [STREAM_SPACE][int];
   int           stray_beats [$];
   longint       stray_after [$];
+  int           hold_beat = -1;
+  int           hold_stream = -1;
+  int           burst_packet = -1;
+  int           burst_stream = -1;
+  int           burst_count [$];
+  bit           burst_stalled [$];
 
   // clock and reset tracking
   longint cycle = 0;
@@ -202,6 +218,10 @@ module pcd_tb;
   longint  stray_due [$];
   int      strays_sent = 0;
   longint  pace_next [NUM_STREAMS];
+  bit      hold_active = 1'b0;
+  bit      burst_open = 1'b0;
+  int      burst_left = 0;
+  bit      offer_burst = 1'b0;
 
   // copy engine
   return_t return_queue [LANE_SPACE][$];
@@ -223,6 +243,9 @@ module pcd_tb;
   longint  records_seen = 0;
   longint  progress_cycle = 0;
   bit      traffic_active = 1'b0;
+  int      dropped_seen [NUM_STREAMS];
+  longint  last_dropped [NUM_STREAMS];
+  bit      lane_steady [NUM_SLICES];
 
   // memory bist bookkeeping
   bit      test_expected [NUM_SLICES];
@@ -349,6 +372,9 @@ module pcd_tb;
   task automatic load_cases();
     int s;
     int count;
+    int kind;
+    int amount;
+    int index;
     int file;
     string path;
     beat_mem[0] = '0;
@@ -394,10 +420,40 @@ module pcd_tb;
       if (count <= 0 || count > MARK_MAX)
         fail({path, " names no packet"});
       for (int i = 1; i <= count; i++) begin
-        if (int'(drop_mem[i]) >= beat_count || beat_mem[int'(drop_mem[i]) + 1][291] != 1'b1)
-          fail($sformatf("drop.hex entry %0d does not name a configuration packet", i));
-        drop_beat[int'(drop_mem[i]) + 1] = 1'b1;
+        kind = int'(drop_mem[i][31:28]);
+        amount = int'(drop_mem[i][27:16]);
+        index = int'(drop_mem[i][15:0]) + 1;
+        s = int'(beat_mem[index][295:292]);
+        if (index > beat_count || beat_mem[index][291] != (kind != ENTRY_HOLD))
+          fail($sformatf("drop.hex entry %0d does not name a %s", i,
+                         kind == ENTRY_HOLD ? "data beat" : "configuration packet"));
+        case (kind)
+          ENTRY_STALL: begin
+            if (amount != 1)
+              fail($sformatf("drop.hex entry %0d: a stalled lane takes one beat, not %0d", i, amount));
+            drop_beat[index] = 1'b1;
+          end
+          ENTRY_HOLD: begin
+            if (hold_beat >= 0)
+              fail("drop.hex holds two streams");
+            hold_beat = index;
+            hold_stream = s;
+          end
+          ENTRY_BURST, ENTRY_STALLED: begin
+            if (burst_packet >= 0 && burst_packet != index)
+              fail($sformatf("drop.hex entry %0d: every burst must name one packet", i));
+            if (amount == 0)
+              fail($sformatf("drop.hex entry %0d: a burst of no beats", i));
+            burst_packet = index;
+            burst_stream = s;
+            burst_count.push_back(amount);
+            burst_stalled.push_back(kind == ENTRY_STALLED);
+          end
+          default: fail($sformatf("drop.hex entry %0d has kind %0d", i, kind));
+        endcase
       end
+      if ((hold_stream >= 0 || burst_stream >= 0) && hold_stream != (burst_stream ^ 1))
+        fail("drop.hex: the bursts must go to the slot-mate of the held stream");
     end
     loop_marked = 1'b0;
     if (test_name == "literal_loop") begin
@@ -537,13 +593,19 @@ module pcd_tb;
   endfunction
 
   // host
+  function automatic bit part_waits(int s);
+    if (s == hold_stream && hold_active)
+      return 1'b1;
+    return s == burst_stream && !burst_open && beat_queue[s].size() > 0 && beat_queue[s][0] == burst_packet;
+  endfunction
+
   function automatic int pick_stream();
     int start;
     int s;
     start = host_random ? random_range(0, NUM_STREAMS - 1) : round_robin;
     for (int i = 0; i < NUM_STREAMS; i++) begin
       s = (start + i) % NUM_STREAMS;
-      if (credits[s] > 0 && beat_queue[s].size() > 0 && cycle >= pace_next[s]) begin
+      if (credits[s] > 0 && beat_queue[s].size() > 0 && cycle >= pace_next[s] && !part_waits(s)) begin
         round_robin = (s + 1) % NUM_STREAMS;
         return s;
       end
@@ -595,8 +657,10 @@ module pcd_tb;
         pass_sent++;
       if (!offer_stray && !offer_uncredited && paced(offer_stream))
         pace_next[offer_stream] = longint'(64'h7fff_ffff_ffff_ffff);
-      if (offer_uncredited)
+      if (offer_uncredited && !offer_burst)
         lane_release[offer_stream / 2] = cycle + 8;
+      if (!offer_uncredited && offer_beat == hold_beat)
+        hold_active = 1'b1;
       if (!offer_uncredited && !offer_stray && drop_beat.exists(offer_beat)) begin
         drop_phase[offer_stream] = DROP_HOLD;
         drop_since[offer_stream] = cycle;
@@ -611,7 +675,21 @@ module pcd_tb;
 
     if (!offer_active && host_enable && armed) begin
       offer_stray = 1'b0;
-      if (stray_queue.size() > 0 && pass_sent >= stray_due[0]) begin
+      offer_burst = 1'b0;
+
+      // a burst goes out one beat a cycle
+      if (burst_left > 0) begin
+        if (beat_queue[burst_stream].size() == 0)
+          fail($sformatf("stream %0d has no beat left to send without a credit", burst_stream));
+        offer_active = 1'b1;
+        offer_uncredited = 1'b1;
+        offer_burst = 1'b1;
+        offer_stream = burst_stream;
+        offer_beat = beat_queue[burst_stream][0];
+        burst_left--;
+        drops_sent++;
+      end
+      if (!offer_active && stray_queue.size() > 0 && pass_sent >= stray_due[0]) begin
         offer_active = 1'b1;
         offer_uncredited = 1'b0;
         offer_stray = 1'b1;
@@ -664,6 +742,8 @@ module pcd_tb;
     end
     if (lane_hold[lane])
       return 1'b0;
+    if (lane_steady[lane])
+      return 1'b1;
     case (ready_mode)
       READY_RANDOM: return random_range(0, 99) < 75;
       READY_STALLS: begin
@@ -756,6 +836,8 @@ module pcd_tb;
     if (record[46:45] == KIND_STATUS && record[44:40] == ST_DROPPED) begin
       if (record[39:0] != 0)
         fail($sformatf("stream %0d DROPPED record with payload: %s", s, describe(record)));
+      dropped_seen[s]++;
+      last_dropped[s] = t;
       for (int i = 0; i < expected[s].size(); i++)
         if (!matched[s][i] && is_dropped(s, i)) begin
           matched[s][i] = 1'b1;
@@ -1406,10 +1488,74 @@ module pcd_tb;
     check_credits_home(test_name);
   endtask
 
+  // The held stream holds the parser in its first header while its slot-mate fills its buffer and
+  // takes the bursts. Counts are judged only after the last burst, so that one run shows them all.
+  task automatic run_bursts();
+    int lane;
+    int got;
+    longint since;
+    int earlier;
+    string misses;
+    string how;
+
+    lane = burst_stream / 2;
+    lane_steady[lane] = 1'b1;
+
+    // the held stream takes the parser
+    since = cycle;
+    while (!(hold_active && credits[hold_stream] == CREDITS && cycle - last_credit[hold_stream] >= DROP_QUIET)) begin
+      @(negedge clk);
+      if (cycle - since > STALL_LIMIT)
+        fail($sformatf("stream %0d: its credits never came back after its named beat", hold_stream));
+    end
+
+    // its slot-mate fills its buffer behind it
+    burst_open = 1'b1;
+    since = cycle;
+    while (!(credits[burst_stream] == 0 && cycle - last_credit[burst_stream] >= FILL_QUIET)) begin
+      @(negedge clk);
+      if (cycle - since > STALL_LIMIT)
+        fail($sformatf("stream %0d: the buffer never filled while stream %0d held the parser", burst_stream,
+                       hold_stream));
+    end
+
+    misses = "";
+    for (int i = 0; i < burst_count.size(); i++) begin
+      how = burst_stalled[i] ? "into a stalled lane" : "back to back";
+      if (burst_stalled[i]) begin
+        lane_hold[lane] = 1'b1;
+        lane_release[lane] = cycle + BURST_STALL;
+        drain(BURST_LEAD);
+      end
+      earlier = dropped_seen[burst_stream];
+      burst_left = burst_count[i];
+      while (burst_left > 0 || (offer_active && offer_burst))
+        @(negedge clk);
+      since = cycle;
+      while (lane_hold[lane] || cycle - since < BURST_SETTLE || cycle - last_dropped[burst_stream] < BURST_SETTLE)
+        @(negedge clk);
+      got = dropped_seen[burst_stream] - earlier;
+      $display("stalls: stream %0d, %0d beats dropped %s, %0d DROPPED records", burst_stream, burst_count[i],
+               how, got);
+      if (got != burst_count[i])
+        misses = {misses, $sformatf(", %0d DROPPED records for %0d beats dropped %s", got, burst_count[i], how)};
+    end
+    if (misses != "")
+      fail($sformatf("stalls: stream %0d%s", burst_stream, misses));
+
+    // both streams go on and decode
+    hold_active = 1'b0;
+    lane_steady[lane] = 1'b0;
+  endtask
+
   task automatic run_stalls();
     host_enable = 1'b1;
     power_on(1'b0);
-    wait_traffic("stalls");
+    fork
+      wait_traffic("stalls");
+      if (burst_stream >= 0)
+        run_bursts();
+    join
     drain(400);
     check_credits_home("stalls");
     if (drops_sent == 0)
@@ -1961,6 +2107,8 @@ module pcd_tb;
       stop_phase[s] = 0;
       stream_ends[s] = 0;
       pace_next[s] = 0;
+      dropped_seen[s] = 0;
+      last_dropped[s] = 0;
     end
     for (int l = 0; l < NUM_SLICES; l++) begin
       lane_hold[l] = 1'b0;
@@ -1975,6 +2123,7 @@ module pcd_tb;
       test_seen[l] = 1'b0;
       lane_quiet[l] = 1'b0;
       test_cycle[l] = 0;
+      lane_steady[l] = 1'b0;
     end
     bench_ready = 1'b1;
 

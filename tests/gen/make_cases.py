@@ -18,8 +18,9 @@ from pcd_model import (BLOCK_COUNT_BASE, BLOCK_COUNT_EXTRA, KIND_COPY, KIND_LITE
                        KIND_STATUS, NUM_SLICES, REASON_NAMES, REGION_ENTRIES, RSN_BLOCK_TYPES,
                        RSN_DICTIONARY, RSN_LENGTH, RSN_MALFORMED, RSN_TABLES, RSN_TRUNCATED,
                        SHORT_DISTANCE,
-                       ST_STOP, Beat, PrefixCode, StreamDecoder, data_beats, nominal_drop,
-                       open_beat, record_words, top_records, write_hex)
+                       DROP_BURST, DROP_HOLD, DROP_STALL, DROP_STALLED, ST_STOP, Beat,
+                       PrefixCode, StreamDecoder, data_beats, drop_places, drop_word, open_beat,
+                       record_words, top_records, write_hex)
 
 CASES = ROOT / "tests" / "cases"
 LETTERS = "etaoinshrdlucmfwypvbgkqjxz"
@@ -123,7 +124,7 @@ class Case:
         self.name = name
         self.queues = [[] for _ in range(STREAMS)]
         self.strays = []
-        self.drop_opens = []
+        self.drops = []
         self.pending_marks = []
 
     def stream(self, stream, data, reason=None, last=True, tail=b""):
@@ -139,6 +140,10 @@ class Case:
         """A beat whose tid names no stream, placed at this fraction of the host stream."""
         assert beat.tid >= STREAMS
         self.strays.append((fraction, beat))
+
+    def drop(self, kind, beat, count=1):
+        """An entry of drop.hex: kind, the beat it names and the beats that must be dropped."""
+        self.drops.append((kind, beat, count))
 
     def mark(self, table, stream, first_bit, last_bit):
         """Marks the records of the meta-block between two bit positions of a stream."""
@@ -156,8 +161,8 @@ class Case:
         for fraction, beat in sorted(self.strays, key=lambda item: -item[0]):
             beats.insert(int(fraction * base), beat)
         index = {id(beat): position for position, beat in enumerate(beats)}
-        drops = [nominal_drop(beats, index[id(beat)]) for beat in self.drop_opens]
-        per_stream = top_records(beats, drops=drops, streams=STREAMS)
+        drop_words = [drop_word(kind, count, index[id(beat)]) for kind, beat, count in self.drops]
+        per_stream = top_records(beats, drops=drop_places(beats, drop_words), streams=STREAMS)
         assert all(stream < STREAMS for stream in per_stream)
 
         tables = {"marks.hex": [], "literals.hex": []}
@@ -188,8 +193,8 @@ class Case:
             if entries:
                 write_hex(folder / name, 64, [stream << 56 | first << 32 | last
                                               for stream, first, last in sorted(entries)])
-        if self.drop_opens:
-            write_hex(folder / "drop.hex", 32, [index[id(beat)] for beat in self.drop_opens])
+        if drop_words:
+            write_hex(folder / "drop.hex", 32, drop_words)
         total = sum(len(records) for records in per_stream.values())
         symbols = sum(r.nsym for records in per_stream.values() for r in records)
         print(f"{self.name:13s} {len(beats):6d} beats {total:6d} records {symbols:6d} symbols")
@@ -1247,8 +1252,8 @@ def overflow():
 
 # ordinary traffic for stalls, resets, tap
 
-def ordinary_case(name, size, seed):
-    case = Case(name)
+def ordinary_case(name, size, seed, case=None):
+    case = case or Case(name)
     for stream in range(STREAMS):
         rng = random.Random(seed + stream)
         case.stream(stream, ordinary(rng, size, blocks=2 if size > 100 else 1))
@@ -1256,7 +1261,23 @@ def ordinary_case(name, size, seed):
 
 
 def stalls():
-    case = ordinary_case("stalls", 120, 700)
+    case = Case("stalls")
+
+    # Stream 7 sends one byte of its first header and holds the parser of slice 3, so stream 6
+    # waits with a full buffer while bursts of uncredited beats reach it.
+    rng = random.Random(740)
+    data = ordinary(rng, 200)
+    verify(data)
+    held = [open_beat(7), Beat(7, data[:1])] + data_beats(7, data[1:])
+    case.raw(7, held)
+    case.drop(DROP_HOLD, held[1], 0)
+    beats = case.stream(6, ordinary(rng, 600))
+    assert len(beats) >= 8
+    for count in (2, 3, 11):
+        case.drop(DROP_BURST, beats[0], count)
+    case.drop(DROP_STALLED, beats[0], 36)
+
+    ordinary_case("stalls", 120, 700, case)
     rng = random.Random(720)
     # a long run of short literal codes that fills the buffer behind a stalled lane
     data = text(rng, 900, "abcdefgh", 0.2)
@@ -1264,7 +1285,7 @@ def stalls():
     writer.compressed(MetaBlock([Command(data, 0)], last=True))
     beats = case.stream(5, writer.data())
     assert len(beats) >= 12
-    case.drop_opens.append(beats[0])
+    case.drop(DROP_STALL, beats[0])
 
     # beats of streams that the top does not have vanish
     if STREAMS < 16:
