@@ -175,8 +175,8 @@ sends a beat (data or configuration) only against a credit it holds, so the
 top never holds the bus for one stream and ``s_axis_tready`` falls only in
 reset. A beat that arrives while its buffer is full is dropped and reported by
 a DROPPED record. Up to 65,535 drops of a stream can wait for their DROPPED
-records (while the lane is stalled, for example), and a drop beyond that is not
-reported.
+records (while the lane is stalled, for example). A drop beyond that is not
+reported, nor is one still waiting when memory BIST starts.
 
 Data beats carry the compressed stream in byte order. Bytes are valid where
 ``s_axis_tkeep`` is set, contiguously from byte 0, and bit 0 of byte 0 is the
