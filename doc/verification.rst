@@ -210,9 +210,17 @@ the count line. Each entry gives its kind and the number of beats that must be d
      - burst length
      - As kind 2, with ``sym_ready`` held low from 16 cycles before the burst until
        1,000 cycles after the stall began.
+   * - 4
+     - configuration packet
+     - beats to drop
+     - As kind 0, but the stall begins when the first record of the new stream is
+       taken, and the copies follow once the stream holds no credit and none has come
+       back for 64 cycles, counted from the stall. It sends that many copies, starts
+       memory BIST on the stream's slice alone through the TAP and releases
+       ``sym_ready`` 100 cycles after the update of MBIST_RUN, once BIST has started.
 
-The stream after a kind 0 packet carries enough short literal codes that its buffer
-fills while the lane is stalled. The slot-mate of a held stream gets its packet once
+The stream after a kind 0 or kind 4 packet carries enough short literal codes that its
+buffer fills while the lane is stalled. The slot-mate of a held stream gets its packet once
 the held stream holds all its credits and none has come back for 64 cycles. Its
 bursts follow in file order once it holds no credit and none has come back for 300
 cycles. Its lane is ready from the start of the run to the end of the last burst,
@@ -221,6 +229,13 @@ DROPPED record of the stream has come for 100 cycles, and the DROPPED records si
 the burst began must equal its length. The testbench prints each burst's count and
 fails after the last burst if any count differs, so that one run shows them all. The
 held stream then goes on, and both streams must decode to the end.
+
+The stall of a kind 4 entry begins once its stream decodes, so that the stream stops
+behind the stalled lane and not in a header, and its drops are still waiting for their
+DROPPED records when memory BIST starts. They are never reported, and the entry has no
+DROPPED record in ``records.hex``. The lane must send its TEST record and nothing after
+it, and no DROPPED record of the stream may come at all. The records of both streams of
+the slice up to the TEST record are checked as usual, and the rest never come.
 
 A kind 0 entry's DROPPED record stands in ``records.hex`` after the records decoded
 from the stream's first four data beats, and a burst's records stand ahead of every
@@ -347,12 +362,14 @@ opened with its own OPEN packet. The sizes below are those of the committed file
        slice 3, while stream 6 fills its buffer from a 359-byte stream and takes
        bursts of 2, 3 and 11 uncredited beats with its lane ready and one of 36 with
        its lane stalled. Every stream carries an ordinary stream, streams 6 and 7
-       after these, and stream 5 then a 900-literal stream of short codes named in
-       ``drop.hex``. The testbench adds ``sym_ready`` stalls, outside slice 3 until
-       the bursts are over, and the uncredited beats. A data beat with tid 12 and an
-       OPEN with tid 15 stand in the host stream.
-     - 99
-     - 2,757
+       after these, stream 5 then a 900-literal stream of short codes named in
+       ``drop.hex`` (kind 0), and stream 11 a 600-literal stream named there
+       (kind 4), which drops three beats and then meets memory BIST on slice 5.
+       The testbench adds ``sym_ready`` stalls, outside slice 3 until the bursts
+       are over, and the uncredited beats. A data beat with tid 12 and an OPEN with
+       tid 15 stand in the host stream.
+     - 109
+     - 3,358
    * - ``resets``
      - Short ordinary streams, one a stream.
      - 44
@@ -723,8 +740,9 @@ Mutant check
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic at each level, and a mutant is caught when a bench run fails or hangs with
 it. The bars are 85% and 70%. A mutant that a proof shows to change no output is
-redrawn. At the slice level each mutant is present in all six slices. The
-figures below come from run mutants-3, on the RTL of 7050aec with the case
+redrawn. At the slice level each mutant is present in all six slices, and at the
+top level in one slice. The figures below come from run mutants-4, on the RTL
+and bench of f27b0d7 with the kind 4 entry of ``stalls`` added, and the case
 files described here.
 
 .. list-table::
@@ -761,13 +779,13 @@ the two BIST registers.
      - The register is loaded at the first clock edge after reset, and the SRAM
        wrappers take the BIST address only while ``bist_en`` is high, which rises
        only after a start request has crossed the synchronizer.
-   * - slice 1
+   * - slice 2
      - bit 1 of the BIST element counter (``u_mbist.element_q``) toggles in every
        cycle outside a run
      - Outside a run the counter reaches only the address and data registers, while
        chip enable is low and compare follows it one cycle later, so no macro access
        and no fail bit changes.
-   * - top 96 (control)
+   * - top 97 (control)
      - the builder's ``job_slot`` follows the parser's ``hdr_slot`` in every state,
        not only while the builder is idle
      - The parser changes ``hdr_slot`` only in its idle state. It reaches that state
@@ -782,14 +800,22 @@ the two BIST registers.
        bits, so no stream reaches the changed case. This was reviewed in the RTL and
        not proved.
 
+Top mutant 95 (control) holds the TEST condition of the lookup unit's DROPPED
+request at 1, so that drops still waiting for their DROPPED records when memory
+BIST starts are reported after the TEST record. No run left a drop waiting at a
+BIST start, so it survived the draw at f27b0d7. The kind 4 entry of ``stalls``
+now catches it in slice 5, where the top level places it, and the run fails with
+"stream 11 sent a DROPPED record after the TEST record of lane 5".
+
 Slice mutants 24 (bit 21 of the first distance block count) and 103 and 105 (the
 drop of a copy decoded behind a stopping copy) survived run mutants-2 and are
 caught by the distance block counts of ``directed`` and the copy stops of
 ``overflow``. In the whole runs of signoff-4 the mutant check caught all three
 again (24 by ``directed``, 103 and 105 by ``overflow``), and the gate-level check
 passed every test on the synthesized and the final netlists. The four survivors
-above survived in those runs too, and again in the whole runs of signoff-6, where
-the figures were the same (slice 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20).
+above survived in those runs too, the element counter as slice 1 and the builder's
+``job_slot`` as top 96, and again in the whole runs of signoff-6, where the figures
+were the same (slice 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20).
 
 Checks and known limits
 -----------------------

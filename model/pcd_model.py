@@ -48,6 +48,7 @@ DROP_STALL = 0
 DROP_HOLD = 1
 DROP_BURST = 2
 DROP_STALLED = 3
+DROP_TEST = 4
 
 # RFC 7932, section 5
 INSERT_BASE = (0, 1, 2, 3, 4, 5, 6, 8, 10, 14, 18, 26, 34, 50, 66, 98, 130, 194,
@@ -756,7 +757,10 @@ def drop_word(kind, count, beat):
 
 
 def drop_places(beats, words):
-    """Beat indexes before which the DROPPED records of drop.hex entries are placed."""
+    """Beat indexes before which the DROPPED records of drop.hex entries are placed.
+
+    The drops of a DROP_TEST entry still wait when memory BIST starts, so they have no record.
+    """
     drops = []
     for word in words:
         kind = word >> 28

@@ -28,6 +28,7 @@ module pcd_tb;
   localparam int BURST_LEAD    = 16;
   localparam int BURST_STALL   = 1000;
   localparam int BURST_SETTLE  = 100;
+  localparam int TEST_RELEASE  = 100;
   localparam int LOOP_MIN_WAIT = 24;
   localparam int SCAN_LIMIT    = 16384;
   localparam int START_FIRST   = 4;
@@ -77,12 +78,15 @@ module pcd_tb;
   // drop protocol phases
   localparam int DROP_NONE = 0;
   localparam int DROP_HOLD = 1;
+  localparam int DROP_ARM  = 2;
+  localparam int DROP_TEST = 3;
 
   // drop.hex entry kinds
   localparam int ENTRY_STALL   = 0;
   localparam int ENTRY_HOLD    = 1;
   localparam int ENTRY_BURST   = 2;
   localparam int ENTRY_STALLED = 3;
+  localparam int ENTRY_TEST    = 4;
 
   typedef struct packed {
     longint      due;
@@ -173,7 +177,7 @@ module pcd_tb;
   int           record_count = 0;
   int           expected [STREAM_SPACE][$];
   int           stream_beats [STREAM_SPACE][$];
-  bit           drop_beat [int];
+  int           drop_beat [int];
   bit           loop_marked = 1'b0;
   bit           loop_mark [STREAM_SPACE][int];
   int           stray_beats [$];
@@ -184,6 +188,9 @@ module pcd_tb;
   int           burst_stream = -1;
   int           burst_count [$];
   bit           burst_stalled [$];
+  int           test_stream = -1;
+  int           test_drops = 0;
+  int           test_first = -1;
 
   // clock and reset tracking
   longint cycle = 0;
@@ -209,6 +216,7 @@ module pcd_tb;
   int      round_robin = 0;
   longint  beats_sent = 0;
   int      drop_phase [NUM_STREAMS];
+  int      drop_left [NUM_STREAMS];
   longint  lane_release [NUM_SLICES];
   longint  drop_since [NUM_STREAMS];
   int      drops_sent = 0;
@@ -431,7 +439,17 @@ module pcd_tb;
           ENTRY_STALL: begin
             if (amount != 1)
               fail($sformatf("drop.hex entry %0d: a stalled lane takes one beat, not %0d", i, amount));
-            drop_beat[index] = 1'b1;
+            drop_beat[index] = 1;
+          end
+          ENTRY_TEST: begin
+            if (test_stream >= 0)
+              fail("drop.hex stops two slices for memory BIST");
+            if (amount == 0)
+              fail($sformatf("drop.hex entry %0d: no beat to drop before memory BIST", i));
+            drop_beat[index] = amount;
+            test_stream = s;
+            test_drops = amount;
+            test_first = first_after(s, index);
           end
           ENTRY_HOLD: begin
             if (hold_beat >= 0)
@@ -454,6 +472,8 @@ module pcd_tb;
       end
       if ((hold_stream >= 0 || burst_stream >= 0) && hold_stream != (burst_stream ^ 1))
         fail("drop.hex: the bursts must go to the slot-mate of the held stream");
+      if (test_stream >= 0 && burst_stream >= 0 && test_stream / 2 == burst_stream / 2)
+        fail("drop.hex: memory BIST would stop the slice of the bursts");
     end
     loop_marked = 1'b0;
     if (test_name == "literal_loop") begin
@@ -492,6 +512,28 @@ module pcd_tb;
     end
     $display("case %s: %0d beats, %0d records", case_dir, beat_count, record_count);
   endtask
+
+  // position of the first record of the stream that a configuration packet opens, when every
+  // earlier stream of that tid ends with STREAM_END
+  function automatic int first_after(int stream, int packet);
+    int ends;
+    logic [SYM_W-1:0] record;
+    ends = 0;
+    foreach (stream_beats[stream][i])
+      if (stream_beats[stream][i] < packet && beat_mem[stream_beats[stream][i]][291])
+        ends++;
+    for (int i = 0; i < expected[stream].size() && ends > 0; i++) begin
+      record = record_mem[expected[stream][i]][63:16];
+      if (record[46:45] == KIND_STATUS && record[44:40] == ST_STREAM_END) begin
+        ends--;
+        if (ends == 0)
+          return i + 1;
+      end
+    end
+    if (ends > 0)
+      fail($sformatf("stream %0d: the streams before beats.hex line %0d do not all end with STREAM_END", stream, packet));
+    return 0;
+  endfunction
 
   function automatic bit is_dropped(int stream, int position);
     logic [SYM_W-1:0] record;
@@ -646,6 +688,13 @@ module pcd_tb;
     s_axis_tid   <= beat_mem[index][295:292];
   endfunction
 
+  function automatic void hold_for_drops(int s);
+    drop_phase[s] = DROP_HOLD;
+    drop_since[s] = cycle;
+    lane_hold[s / 2] = 1'b1;
+    lane_release[s / 2] = -1;
+  endfunction
+
   function automatic void host_step();
     int s;
     if (offer_taken) begin
@@ -657,15 +706,16 @@ module pcd_tb;
         pass_sent++;
       if (!offer_stray && !offer_uncredited && paced(offer_stream))
         pace_next[offer_stream] = longint'(64'h7fff_ffff_ffff_ffff);
-      if (offer_uncredited && !offer_burst)
+      if (offer_uncredited && !offer_burst && drop_phase[offer_stream] == DROP_NONE)
         lane_release[offer_stream / 2] = cycle + 8;
       if (!offer_uncredited && offer_beat == hold_beat)
         hold_active = 1'b1;
       if (!offer_uncredited && !offer_stray && drop_beat.exists(offer_beat)) begin
-        drop_phase[offer_stream] = DROP_HOLD;
-        drop_since[offer_stream] = cycle;
-        lane_hold[offer_stream / 2] = 1'b1;
-        lane_release[offer_stream / 2] = -1;
+        drop_left[offer_stream] = drop_beat[offer_beat];
+        if (offer_stream == test_stream)
+          drop_phase[offer_stream] = DROP_ARM;
+        else
+          hold_for_drops(offer_stream);
       end
     end
 
@@ -699,14 +749,17 @@ module pcd_tb;
         strays_sent++;
       end
       for (int i = 0; i < NUM_STREAMS && !offer_active; i++)
-        if (drop_phase[i] == DROP_HOLD && credits[i] == 0 && cycle - last_credit[i] >= DROP_QUIET) begin
+        if (drop_phase[i] == DROP_HOLD && credits[i] == 0 && cycle - last_credit[i] >= DROP_QUIET &&
+            (i != test_stream || cycle - drop_since[i] >= DROP_QUIET)) begin
           if (beat_queue[i].size() == 0)
             fail($sformatf("stream %0d has no beat left to send without a credit", i));
           offer_active = 1'b1;
           offer_uncredited = 1'b1;
           offer_stream = i;
           offer_beat = beat_queue[i][0];
-          drop_phase[i] = DROP_NONE;
+          drop_left[i]--;
+          if (drop_left[i] == 0)
+            drop_phase[i] = (i == test_stream) ? DROP_TEST : DROP_NONE;
           drops_sent++;
         end
       if (!offer_active && random_range(0, 99) >= host_idle_pct) begin
@@ -813,6 +866,9 @@ module pcd_tb;
     progress_cycle = cycle;
     lane_record[lane] = cycle;
 
+    if (lane_quiet[lane] && record[46:45] == KIND_STATUS && record[44:40] == ST_DROPPED)
+      fail($sformatf("stream %0d sent a DROPPED record after the TEST record of lane %0d (cycle %0d)", s, lane,
+                     t));
     if (lane_quiet[lane])
       fail($sformatf("lane %0d sent %s after its TEST record (cycle %0d)", lane, describe(record), t));
     if (record[46:45] == 2'd3)
@@ -876,6 +932,11 @@ module pcd_tb;
     deliver_cycle[s][position] = t;
     exp_pos[s]++;
     skip_drops(s);
+
+    // The stream that meets memory BIST is stalled only once it decodes, so that it stops behind the
+    // lane and not in a header, and its drops are still waiting for their records.
+    if (s == test_stream && drop_phase[s] == DROP_ARM && position >= test_first)
+      hold_for_drops(s);
 
     if (record[46:45] == KIND_COPY) begin
       ret.due = t + random_range(return_min, return_max);
@@ -1548,6 +1609,41 @@ module pcd_tb;
     lane_steady[lane] = 1'b0;
   endtask
 
+  // Drops wait for their DROPPED records behind a stalled lane while memory BIST starts on the
+  // slice. The lane is released well after the start request has crossed to clk, so that no record
+  // of the stopped slice can leave before BIST starts.
+  task automatic run_test_stop();
+    logic [WIR_BITS*NUM_SLICES-1:0] wir;
+    int lane;
+    longint taken;
+
+    lane = test_stream / 2;
+    while (!(drop_phase[test_stream] == DROP_TEST && !offer_active))
+      @(negedge clk);
+
+    // memory bist on this slice alone
+    wir = wir_all(WIR_BYPASS);
+    wir[WIR_BITS*lane +: WIR_BITS] = WIR_MBIST_RUN;
+    test_expected[lane] = 1'b1;
+    wir_load(wir);
+    while (cycle - update_at < TEST_RELEASE)
+      @(negedge clk);
+    taken = longint'(exp_pos[2 * lane] + exp_pos[2 * lane + 1]);
+    lane_steady[lane] = 1'b1;
+    lane_hold[lane] = 1'b0;
+
+    // one TEST record, then nothing
+    while (!test_seen[lane]) begin
+      @(negedge clk);
+      if (cycle - update_at > TEST_RELEASE + TEST_LIMIT)
+        fail($sformatf("stalls: lane %0d sent no TEST record within %0d cycles of its release", lane, TEST_LIMIT));
+    end
+    drain(TEST_LIMIT);
+    $display("stalls: stream %0d, %0d beats dropped behind a stalled lane, then memory BIST on slice %0d: %0d records before TEST (%0d after the release), none after it",
+             test_stream, test_drops, lane, exp_pos[2 * lane] + exp_pos[2 * lane + 1],
+             longint'(exp_pos[2 * lane] + exp_pos[2 * lane + 1]) - taken);
+  endtask
+
   task automatic run_stalls();
     host_enable = 1'b1;
     power_on(1'b0);
@@ -1555,6 +1651,8 @@ module pcd_tb;
       wait_traffic("stalls");
       if (burst_stream >= 0)
         run_bursts();
+      if (test_stream >= 0)
+        run_test_stop();
     join
     drain(400);
     check_credits_home("stalls");
@@ -2101,6 +2199,7 @@ module pcd_tb;
       credits[s] = CREDITS;
       last_credit[s] = 0;
       drop_phase[s] = DROP_NONE;
+      drop_left[s] = 0;
       drop_since[s] = 0;
       exp_pos[s] = 0;
       copies_out[s] = 0;

@@ -18,9 +18,9 @@ from pcd_model import (BLOCK_COUNT_BASE, BLOCK_COUNT_EXTRA, KIND_COPY, KIND_LITE
                        KIND_STATUS, NUM_SLICES, REASON_NAMES, REGION_ENTRIES, RSN_BLOCK_TYPES,
                        RSN_DICTIONARY, RSN_LENGTH, RSN_MALFORMED, RSN_TABLES, RSN_TRUNCATED,
                        SHORT_DISTANCE,
-                       DROP_BURST, DROP_HOLD, DROP_STALL, DROP_STALLED, ST_STOP, Beat,
-                       PrefixCode, StreamDecoder, data_beats, drop_places, drop_word, open_beat,
-                       record_words, top_records, write_hex)
+                       DROP_BURST, DROP_HOLD, DROP_STALL, DROP_STALLED, DROP_TEST, ST_STOP,
+                       Beat, PrefixCode, StreamDecoder, data_beats, drop_places, drop_word,
+                       open_beat, record_words, top_records, write_hex)
 
 CASES = ROOT / "tests" / "cases"
 LETTERS = "etaoinshrdlucmfwypvbgkqjxz"
@@ -1286,6 +1286,14 @@ def stalls():
     beats = case.stream(5, writer.data())
     assert len(beats) >= 12
     case.drop(DROP_STALL, beats[0])
+
+    # the same behind lane 5, where the drops still wait when memory BIST starts on slice 5
+    data = text(random.Random(760), 600, "abcdefgh", 0.2)
+    writer = StreamWriter(16)
+    writer.compressed(MetaBlock([Command(data, 0)], last=True))
+    beats = case.stream(11, writer.data())
+    assert len(beats) >= 9
+    case.drop(DROP_TEST, beats[0], 3)
 
     # beats of streams that the top does not have vanish
     if STREAMS < 16:
