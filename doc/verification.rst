@@ -802,10 +802,8 @@ the two BIST registers.
 
 Top mutant 95 (control) holds the TEST condition of the lookup unit's DROPPED
 request at 1, so that drops still waiting for their DROPPED records when memory
-BIST starts are reported after the TEST record. No run left a drop waiting at a
-BIST start, so it survived the draw at f27b0d7. The kind 4 entry of ``stalls``
-now catches it in slice 5, where the top level places it, and the run fails with
-"stream 11 sent a DROPPED record after the TEST record of lane 5".
+BIST starts are reported after the TEST record. The kind 4 entry of ``stalls``
+catches it in slice 5, where the top level places it (run mutants-4).
 
 Slice mutants 24 (bit 21 of the first distance block count) and 103 and 105 (the
 drop of a copy decoded behind a stopping copy) survived run mutants-2 and are
