@@ -123,7 +123,7 @@ $(2)/5_route.odb: $(2)/route.stamp
 	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) $$(ROUTE) flow/route.tcl > $(2)/route.log 2>&1
 
 $(2)/eco.stamp: $(2)/5_route.odb FORCE
-	@$$(call stamp,$(2)/5_route.odb flow/eco.tcl flow/unpad.tcl flow/macro_clocks.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc constraints/$(1)/mbist.sdc constraints/$(1)/shift.sdc $(LATE_COMMON) $(3))
+	@$$(call stamp,$(2)/5_route.odb flow/eco.tcl flow/unpad.tcl flow/macro_clocks.tcl flow/wrck_balance.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc constraints/$(1)/mbist.sdc constraints/$(1)/shift.sdc $(LATE_COMMON) $(3))
 
 $(2)/6_final.odb: $(2)/eco.stamp
 	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_BLOCKS=$(4) FLOW_MODE="func mbist shift" FLOW_FROM=5_route FLOW_TO=6_final \

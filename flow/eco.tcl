@@ -87,6 +87,10 @@ repair_closing $platform/rcx_patterns.rules $hold_margin $::env(FLOW_OUT)/${stag
 set pad_setup [expr {max($routed_pad_setup, $setup_guard)}]
 extract_wires $platform/rcx_patterns.rules
 global_route -start_incremental
+# a level that holds slices balances their wrck pins against their clk pins in shift
+if {"shift" in $modes && [info exists wrck_balance]} {
+  source flow/wrck_balance.tcl
+}
 # registers at setup-tight ends take a faster flavour first, and the pads below mend the hold of their
 # output paths (flow/unpad.tcl)
 if {[info exists unpad_setup]} {

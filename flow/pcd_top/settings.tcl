@@ -87,6 +87,9 @@ set routed_pad_setup 5
 # signoff read the top's port paths up to 10.1 ps worse than the flow (run ports-1), and up to 8.1 ps
 # in run clock-balance-1, where hold pads had taken the flow's setup at those ends down to 5 ps
 set setup_guard 10
+# slices whose wrck pin the test clock tree reaches early against their clk pin in shift get a
+# buffer on it for each 18 ps (one buffer's delay at SS) by which they lead the latest slice
+set wrck_balance {wrck BUFx2_ASAP7_75t_SL 18}
 # ends whose setup slack in the flow is under this lose the hold buffers that they can do without
 # (flow/unpad.tcl): sign-off read port paths up to 10.1 ps worse than the flow (run ports-1)
 set unpad_setup 10
