@@ -162,6 +162,15 @@ settings). Eight ``BUFx2_ASAP7_75t_SL`` did it in trial clock-balance-1, and the
 two pins nearly the same insertion, so the top reaches them together and the slice's window of 50 ps
 each way covers what is left.
 
+The top's test clock tree does not reach the six ``wrck`` pins together. It is built with the skew
+that the tree builder allows a tree, and in run signoff-12 it reached the pins of slices 0 and 3,
+the two nearest the TAP, 13 to 17 ps before the other four, while the core tree reached the six
+``clk`` pins within 6 ps. The top's ECO therefore reads each slice's gap at its pins in shift on
+extracted wires, where it equals that of flat timing, and puts one ``BUFx2_ASAP7_75t_SL`` on the
+``wrck`` pin of a slice for each 18 ps by which it leads the latest slice (``flow/wrck_balance.tcl``,
+with ``wrck_balance`` in the top's settings). Placement estimates put the gaps twice as far apart,
+so the tree stage cannot do it.
+
 Two earlier approaches are in the run records. A step after the top's tree that put buffers on the
 test clock mux's ``tck`` input and on each early slice's ``wrck`` net met 20 ps in trials
 shift-balance-1 to shift-balance-3, but in the full flow of run route-6 it left the top at -48.6 ps
@@ -223,10 +232,24 @@ put one slice's pins 24.0 ps apart at FF and 28.2 ps at SS.
      - -11.7 to 6.7
      - 120.32
      - 48.84
+   * - signoff-12 (f27b0d7)
+     - -24.6 to -3.8
+     - -20.6 to 1.1
+     - 101.74
+     - 54.41
+   * - wrck-balance-1, on the layouts of signoff-12
+     - -9.6 to -0.6
+     - -9.1 to 1.1
+     - 97.62
+     - 54.41
 
 Flat timing judges the balance and the hold into each slice's wrapper on the final layouts. In run
-signoff-10 the balance is met on every slice at both corners, and the hold into every wrapper and
-flat hold in every mode are met. In run signoff-9 the balance missed 20 ps at SS on two slices
+signoff-12, with the slice laid out again for a change of the RTL, the balance missed 20 ps on
+``g_slice[0]`` (24.58 ps at SS, 20.59 ps at FF) and on ``g_slice[3]`` (20.45 ps at SS), with
+``wrck`` the earlier; the hold into every wrapper and flat hold in every mode were met. The ECO's
+``wrck`` buffers, added to the flow at be2f6a5, met the balance on those layouts in trial
+wrck-balance-1, and no whole run of that flow has finished. In run signoff-10 the balance was met on
+every slice at both corners. In run signoff-9 the balance missed 20 ps at SS on two slices
 (24.1 ps on ``g_slice[4]``): the slice's tree stage then gave each far clock pin a buffer of its own
 after balancing the wrapper tree to the core tree, which made those registers later, so the top
 brought ``clk`` to each slice's pin earlier. Moving the far pins onto the nearest leaf instead (run

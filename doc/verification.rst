@@ -441,7 +441,7 @@ index, the line of ``records.hex``, the expected and the received record and the
 cycle.
 
 Results of the sign-off bench check on the RTL with ``NUM_SLICES = 6``, from the
-top's run of mutants-3 (7050aec with the case files described here):
+slice's release run signoff-13 (the RTL of f27b0d7 and the bench of 74ab599):
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +452,7 @@ top's run of mutants-3 (7050aec with the case files described here):
      - figures
    * - ``test=workload``
      - pass
-     - 0.4
+     - 0.2
      - ``slice_symbols_per_cycle`` 1.000 (windows of 1,157 to 1,251 cycles on all six
        slices), ``literal_cycles`` 6.00
    * - ``test=virus``
@@ -461,7 +461,7 @@ top's run of mutants-3 (7050aec with the case files described here):
      -
    * - ``test=literal_loop``
      - pass
-     - 0.3
+     - 0.2
      - ``literal_loop_cycles`` 12 (240 copies measured, none over 15)
    * - ``test=real,seed=2``
      - pass
@@ -469,31 +469,41 @@ top's run of mutants-3 (7050aec with the case files described here):
      -
    * - ``test=directed``
      - pass
-     - 21.8
+     - 14.4
      -
    * - ``test=overflow,seed=4``
      - pass
-     - 1.8
+     - 2.2
      -
    * - ``test=stalls,seed=3``
      - pass
-     - 0.7
-     -
+     - 0.4
+     - bursts of 2, 3, 11 and 36 dropped beats, each with as many DROPPED
+       records; 3 beats dropped behind a stalled lane before memory BIST on
+       slice 5, and no record after its TEST record
    * - ``test=resets,seed=5,...``
      - pass
-     - 1.6
+     - 1.1
      -
    * - ``test=tap``
      - pass
-     - 3.6
+     - 2.3
      -
    * - ``test=returns``
      - pass
-     - 0.7
+     - 0.4
+     -
+   * - ``test=backlog``
+     - pass
+     - 1.2
+     -
+   * - ``test=reset_timing,case=resets,ram_stuck_cell``
+     - pass
+     - 2.8
      -
 
-The ten runs take 32.2 s of simulation together (beside other runs on the machine),
-against the limit of 40 s. ``backlog`` and ``reset_timing`` came after run mutants-3.
+The twelve runs take 26.4 s of simulation together (beside other runs on the machine),
+against the limit of 40 s; under a heavier load they have taken 36 s (run mutants-4).
 The symbols counted in a slice's window can
 exceed its cycles by one at the window edges, so a slice can show 1.001. The figure is
 the lowest slice's rate.
