@@ -306,6 +306,26 @@ the router's markers after detailed routing.
      - 4 (all with free tracks)
      - 0
      - 258,841 (82%)
+   * - signoff-14
+     - be2f6a5
+     - slice
+     - one ECO of every mode
+     - +1.0
+     - 0
+     - +10.2 (FF)
+     - 264 (all with free tracks)
+     - 0
+     - 26,215 (63%)
+   * - signoff-14
+     - be2f6a5
+     - top
+     - one ECO of every mode
+     - +9.1
+     - 0
+     - +2.9 (FF), +1.6 (FF, shift)
+     - 4 (all with free tracks)
+     - 0
+     - 258,841 (82%)
 
 The route-1 rows are from ``make ci`` on a clean clone of 0ae3908, which gave
 the same figures as the run that the record describes.
@@ -351,7 +371,8 @@ that build, both levels SIGNOFF PASS), ``mutants-4.rst`` (the mutant check after
 change), ``signoff-12.rst`` (the recorded whole runs of f27b0d7, both levels SIGNOFF PASS, the shift
 balance missed), ``signoff-13.rst`` (the slice's release run on that build) and
 ``wrck-balance-1.rst`` (the top's ECO balances each slice's ``wrck`` pin against its ``clk`` pin,
-which be2f6a5 takes into the flow).
+which be2f6a5 takes into the flow) and ``signoff-14.rst`` (the recorded whole runs of be2f6a5, both
+levels SIGNOFF PASS and every own check passed).
 
 Rows route-4 and route-5 are the flow's own timing of ``6_final`` from the
 working tree that landed as the commit given. The signoff-3 to signoff-5 rows
@@ -371,4 +392,6 @@ clock-reach-1.
 The signoff-12 rows are the flow's figures of the clean checkout of f27b0d7, whose final
 layouts were byte for byte those of a working-tree build of the same design; sign-off read the
 slice's setup at +1.94 ps where the flow read +0.96 ps, and the top's hold at FF in shift at
-+0.065 ps where the flow read +1.52 ps.
++0.065 ps where the flow read +1.52 ps. The signoff-14 rows are the flow's figures of the clean
+checkout of be2f6a5; its slice was byte for byte that of signoff-12, and its top that of trial
+wrck-balance-1.
