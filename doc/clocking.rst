@@ -237,7 +237,7 @@ put one slice's pins 24.0 ps apart at FF and 28.2 ps at SS.
      - -20.6 to 1.1
      - 101.74
      - 54.41
-   * - wrck-balance-1, on the layouts of signoff-12
+   * - wrck-balance-1, and signoff-14 (be2f6a5)
      - -9.6 to -0.6
      - -9.1 to 1.1
      - 97.62
@@ -248,8 +248,9 @@ signoff-12, with the slice laid out again for a change of the RTL, the balance m
 ``g_slice[0]`` (24.58 ps at SS, 20.59 ps at FF) and on ``g_slice[3]`` (20.45 ps at SS), with
 ``wrck`` the earlier; the hold into every wrapper and flat hold in every mode were met. The ECO's
 ``wrck`` buffers, added to the flow at be2f6a5, met the balance on those layouts in trial
-wrck-balance-1, and no whole run of that flow has finished. In run signoff-10 the balance was met on
-every slice at both corners. In run signoff-9 the balance missed 20 ps at SS on two slices
+wrck-balance-1, and the whole run of be2f6a5 (signoff-14), whose layouts are byte for byte those of
+the trial, meets it on every slice at both corners. In run signoff-10 the balance was met on every
+slice at both corners. In run signoff-9 the balance missed 20 ps at SS on two slices
 (24.1 ps on ``g_slice[4]``): the slice's tree stage then gave each far clock pin a buffer of its own
 after balancing the wrapper tree to the core tree, which made those registers later, so the top
 brought ``clk`` to each slice's pin earlier. Moving the far pins onto the nearest leaf instead (run
