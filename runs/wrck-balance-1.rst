@@ -68,4 +68,4 @@ Result
 
 The balance is met at both corners. Flat timing of func and mbist, the sign-off command's checks and
 the project's other own checks were not run on the trial build; the change went into the flow at
-be2f6a5, and its whole run is the judge.
+be2f6a5, and its whole run (signoff-14) is the judge.
